@@ -1,0 +1,89 @@
+Transom-NUC design review
+=========================
+
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second reading later added DR-12 to DR-15. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. The results of those tests are in the README and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An even pixel admitted at t and its odd partner at t + 2 after a one-cycle gap: a shared pair read comes too late for the even pixel, and without a gap the pair write-back lands at read + 16, over the 15-cycle limit.
+     - serious
+     - Each pixel reads its own bank at admission and writes back in its own cycle 12. The streams take the free cycles, alternating banks.
+     - ``test=gaps``, and the RTL assertion that every write-back comes within 15 cycles of its read
+   * - DR-2
+     - ``tlast`` on beat 1,000 of line 10: entries (10, 1000) to (10, 1279) are never written back, ``m_coef_`` stops, ``s_coef_`` stops 512 entries later and ``s_raw_tready`` stays low until reset.
+     - serious
+     - Short lines and early starts of frame are completed with filler, every input realigns at its own next start of frame, and the frame is flagged and unclean.
+     - ``test=framing``, each error followed by a clean frame checked against the model
+   * - DR-3
+     - ``s_prevbin_`` pauses before band row 8k + 11 while pixels keep coming, and binned row 8k + 12 overwrites the ring slot of row 8k before block row k is matched.
+     - serious
+     - The motion estimator never holds back pixels. A block row that cannot finish before its slot is reused is abandoned, casts no vote, flags its regions and sets the overrun bit.
+     - ``test=overrun``
+   * - DR-4
+     - After a reset in mid-frame the DMA's binned buffer holds two frames, frame 0 matches against it and frame 1 updates with that shift and those flags. The same follows a frame run on reset values.
+     - serious
+     - An update in frame n + 1 needs frames n - 1 and n clean since the reset, on committed parameters. Updates start in the third frame.
+     - ``test=reset_pix``, ``test=reset_apb``, ``test=registers``
+   * - DR-5
+     - With no vertical blanking, frame N + 1's set is committed while frame N's pixels are in flight, tau squared and cubed are not ready for pixel 0, and S(N) exists only after frame N's last pixel.
+     - serious
+     - The specification derives the minimum blanking (8,398 clocks at most, against 20,736). A start of frame is held until the block is ready and the powers belong to the staged tau.
+     - ``test=workload`` (pixels per clock 1.0), ``test=blanking``
+   * - DR-6
+     - The camera pans and stops while a truck keeps moving: frame n measures flags at S(n - 1) and frame n + 1 compares at S(n), so the offsets absorb the truck.
+     - serious
+     - An update in frame n + 1 needs S(n) = S(n - 1).
+     - ``test=shift_change``
+   * - DR-7
+     - Macros flush with the core edge put their pins where met1 to met4 cannot reach them.
+     - serious
+     - Every macro stands at least 60 um from the core edge and from the next macro.
+     - the placed-design check in CI, global route with no overflow at macro pins
+   * - DR-8
+     - A locked port budget named a prefix that no port has, so the previous binned frame's ports had no budget.
+     - serious
+     - The lock names ``s_prevbin_*``.
+     - ``signoff run --early`` in CI
+   * - DR-9
+     - A soft blockage in the read channel pushes the capture flops 489 to 879 um from the ``dout1`` pins, 72 to 189 fF against the pins' 27.6 fF.
+     - serious
+     - The floorplan script places the wrappers' flops beside their pins, and blockages cover only the rest of the channels.
+     - the placed-design check in CI, the sign-off electrical check
+   * - DR-10
+     - The locked cell ceiling of 72,000 lets a netlist of up to 108,000 cells pass the size check.
+     - serious, not taken
+     - None. The ceiling is twice the estimate because synthesis settings alone move the count by half. The planned 36,000 is held by our own count at each synthesis, with ``SAD_COLUMNS`` set to come nearest it.
+     - the cell count of each synthesis in runs/
+   * - DR-11
+     - An SDC with 1.05 and 0.95 on cells and no clock-net transition limit passes the locked limits, so aging goes unchecked.
+     - serious, taken in part
+     - A project check in CI holds the SDC to the grade. The locked derate limit stays at 5% because it counts nets too.
+     - the grade check in CI, seen to fail on an SDC without the grade
+   * - DR-12
+     - A pixel reset in the vertical blanking loses the first two beats of the next ``s_prev_`` frame, including its start of frame. ``s_prev_`` then waits for a start of frame that the DMA sends only after the next vote, and the raw frame waits for ``s_prev_``, so both wait forever.
+     - serious
+     - A stream that is found in mid-frame when a frame opens is filler for that frame, and the raw frame runs without it. No restart signal to the DMA is needed.
+     - ``test=reset_pix``
+   * - DR-13
+     - An ``s_coef_`` line ends after 1,000 of 1,280 beats. ``m_coef_`` must still send 1,280 beats, and the 280 words it invents overwrite the DMA's refined terms of those pixels.
+     - serious
+     - ``m_coef_tkeep`` is low on every beat whose coefficients never arrived, and the DMA leaves that word unchanged.
+     - ``test=framing``
+   * - DR-14
+     - The last block row is skipped only when its ring slot is reused, which is in the next frame, while the next start of frame waits for the vote. A late or missing last ``s_prevbin_`` row holds raw pixels back or hangs the block.
+     - serious
+     - The last block row has a deadline of 8,192 clocks after the frame's last pixel. If it has not finished by then it is abandoned as an overrun and the vote completes.
+     - ``test=overrun``
+   * - DR-15
+     - A block row that starts one clock before binned row 8k + 12 begins to overwrite row 8k is not skipped, and from about its fifth block onward it matches rows of the next block row.
+     - serious
+     - A block row that has not finished when the first word of binned row 8k + 12 is written is abandoned as an overrun, whether or not it started.
+     - ``test=overrun``

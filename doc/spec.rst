@@ -1,0 +1,445 @@
+Transom-NUC specification
+=========================
+
+Transom-NUC is the shutterless nonuniformity correction of one 1280 x 1024, 60 Hz microbolometer array. It takes one 14-bit raw pixel per clock at 80.9 MHz, corrects it with a per-pixel offset and gain that follow the focal-plane temperature, and refines those terms from frame to frame by an LMS update against the previous corrected frame. The previous frame is fetched displaced by the scene shift that a block-matching motion estimator measured, and updates are gated where the scene moved. The block is one flat level, ``transom_nuc``, in sky130hd with nine SRAM macros and about 36,000 standard cells, signed off at ss, 1.60 V, 100 C under the automotive grade.
+
+The ports, registers and the outcomes of requests that meet are in the interface note. This note fixes the arithmetic, the pipeline, the memories, the matching, the frame rules, the clocking and the floorplan.
+
+Frame timing
+------------
+
+A line is 1,296 clocks with 1,280 active, and a frame is 1,040 lines with 1,024 active. A frame is therefore 1,347,840 clocks, and 60 frames take 80.87 MHz, so the pixel clock is 12.36 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Size at 1280 x 1024
+     - Rule
+   * - pixels
+     - 1,310,720
+     - W x H
+   * - coefficient tiles of 512 pixels
+     - 2,560
+     - W x H / 512
+   * - binned pixels
+     - 160 x 128
+     - W / 8 x H / 8
+   * - matching blocks of 8 x 8 binned pixels
+     - 20 x 16
+     - W / 64 x H / 64
+   * - motion regions of 16 x 16 pixels
+     - 80 x 64
+     - W / 16 x H / 16
+
+The geometry W x H is a parameter (``GEOMETRY``) with reset value 1280 x 1024, so that the testbench can run short frames. Since W and H are multiples of 64, a frame holds a whole number of 512-pixel tiles and every frame starts at entry 0 of the coefficient ring.
+
+Arithmetic
+----------
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit of one LSB
+   * - raw pixel r, corrected pixel c, previous pixel p
+     - unsigned, 14 bits
+     - 1 DN
+   * - refined offset o, factory terms a1, a2, a3
+     - signed, 16 bits
+     - 1/8 DN
+   * - refined gain g
+     - unsigned, 16 bits
+     - 2^-14 (unity is 16,384)
+   * - factory gain slope g1
+     - signed, 16 bits
+     - 2^-14 per unit of tau
+   * - temperature offset tau, tau2, tau3
+     - signed, 16 bits
+     - 2^-15
+
+We write ``rnd(x, s)`` for ``(x + 2^(s-1)) >> s`` with an arithmetic shift when s is at least 1, and for x when s is 0. ``sat_s16`` clamps to -32,768 to 32,767, ``sat_u16`` to 0 to 65,535 and ``sat_14`` to 0 to 16,383.
+
+Temperature powers
+~~~~~~~~~~~~~~~~~~
+
+``tau2 = sat_s16(rnd(tau x tau, 15))`` and ``tau3 = sat_s16(rnd(tau2 x tau, 15))``. They are computed from the staged tau whenever it changes and take a few clocks. A start of frame is accepted only when they belong to the staged tau, so the set in force never pairs one tau with the powers of another. The only saturation is tau = -32,768, whose square 2^30 rounds to 32,768 and clamps to 32,767.
+
+Correction
+~~~~~~~~~~
+
+For each pixel, with the set in force:
+
+.. code-block:: text
+
+   off = o + rnd(a1 x tau + a2 x tau2 + a3 x tau3, 15)        20 bits, signed, 1/8 DN
+   G   = sat_u16(g + rnd(g1 x tau, 15))                        16 bits, 2^-14
+   d   = 8 r - off                                             21 bits, signed, 1/8 DN
+   P   = d x G                                                 38 bits, signed, 2^-17 DN
+   c   = sat_14(rnd(P, 17))                                    14 bits, DN
+
+The sum of the three products is 34 bits wide and is exact. Nothing saturates before c, so the only rounding of the correction is in ``off``, ``G`` and ``c``.
+
+Update
+~~~~~~
+
+With ``so`` and ``sg`` from ``LMS``:
+
+.. code-block:: text
+
+   e  = c - p                                                  15 bits, signed, DN
+   E  = e x d                                                  36 bits, signed
+   o' = sat_s16(o + rnd(8 e, so))
+   g' = sat_u16(g - rnd(E, sg))
+
+A pixel that is brighter than its displaced previous pixel raises its offset and, where d is positive, lowers its gain. A pixel that makes no update keeps (o, g). The reset steps (``so`` = 4, ``sg`` = 20) move an offset by half a DN per frame for an error of one DN. The gain moves by one LSB for an error of 8 DN on a pixel 8,192 DN above its offset.
+
+Gradient test
+~~~~~~~~~~~~~
+
+The test passes when ``|c(x, y) - c(x - 1, y)|`` and ``|p(x, y) - p(x - 1, y)|`` are both at most the gradient threshold. At x = 0 both differences count as zero. Filler values take part as their value (zero), but a filler pixel makes no update anyway.
+
+Pipeline
+--------
+
+A pixel is admitted when its raw value, its coefficients and its previous pixel are each at hand or known to be filler, and every output buffer has room for what it will produce. After admission the pipeline never stalls, so its latency is fixed. Each pixel reads its refined word from its own bank (even or odd x) in its admission cycle and writes it back in its cycle 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - pixel admitted, address flops of ``fac0``, ``fac1`` and its refined bank loaded
+   * - 1
+     - macros read, data captured in the flops beside ``dout1`` at the end of the cycle
+   * - 2, 3
+     - a1 x tau, a2 x tau2, a3 x tau3 and g1 x tau (two-stage multipliers)
+   * - 4
+     - ``off`` and ``G``
+   * - 5
+     - d
+   * - 6, 7
+     - d x G
+   * - 8
+     - round and saturate, c out to the ``m_pix_`` buffer and to binning, e
+   * - 9, 10
+     - e x d, gradient test, region flag and position gates
+   * - 11
+     - o' and g', gate and saturate
+   * - 12
+     - write-back address and data flops loaded
+
+The write-back comes 12 cycles after the read, against the limit of 15 set by the DMA's tile schedule, which leaves three cycles for register stages that placement may need. An RTL assertion holds every write-back within 15 cycles of its read.
+
+The output buffers hold 16 entries each. A pixel is admitted only if the ``m_pix_`` and ``m_coef_`` buffers, counting every pixel already in flight toward them, have a free entry, and if the ``m_bin_`` buffer has room for two more words than are in flight. With a sink that never stalls, the buffers stay near empty and admission never waits on them.
+
+Coefficient ring
+~~~~~~~~~~~~~~~~
+
+The ring holds 512 entries indexed by pixel number modulo 512. Entry i lives in ``fac0`` and ``fac1`` at address i, and in ``ref_even`` (i even) or ``ref_odd`` (i odd) at address i / 2.
+
+* ``s_coef_`` writes an entry on port 0 of all three macros at once. It may run up to 512 entries ahead of the pixels, and it writes an entry only after ``m_coef_`` has read the entry's previous occupant.
+* Admission reads ``fac0``, ``fac1`` and the pixel's bank on port 1.
+* The write-back of an updated pixel goes to port 0 of its bank. It has priority over ``s_coef_``.
+* ``m_coef_`` reads on port 1 of the bank in a cycle that the pipeline leaves free, in pixel order, after the entry's write-back. Since admitted pixels alternate banks, ``m_coef_`` and ``s_coef_`` each find one free cycle per clock on average and keep one beat per clock.
+
+A pixel whose coefficients are filler reads no entry and writes none. Its ``m_coef_`` beat goes out with ``tkeep`` low, without a read.
+
+Framing
+-------
+
+Each input stream has a tracker that labels every beat with its position in the frame. For ``s_raw_``, ``s_coef_`` and ``s_prev_`` the positions are W x H pixels, for ``s_prevbin_`` they are W / 32 words by H / 8 binned rows. A tracker is in one of four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Beats
+   * - waiting
+     - The stream must start a frame. A beat with ``tuser`` starts it (and, for ``s_coef_``, ``s_prev_`` and ``s_prevbin_``, waits until the frame is open). A beat without ``tuser`` is a framing error: it is dropped and the tracker turns to dropping.
+   * - aligned
+     - Each beat takes the next position. ``tuser`` here is an early start of frame. ``tlast`` before the line's end is a short line, and its absence at the end is a long line.
+   * - dropping
+     - Beats are dropped up to the next ``tuser``, which is kept for the next frame.
+   * - skipping
+     - After a long line, beats are dropped up to and including the next ``tlast``. A ``tuser`` here is an early start of frame.
+
+A stream delivers filler for the positions it cannot give: the rest of a short line, the rest of the frame after an early start of frame, and the rest of the frame (or the whole of it) while it is dropping. Filler positions are consumed at one per clock without waiting for the stream, so a missing or misaligned stream never hangs the block. A stream in the waiting state with no beat yet is waited for, since that is ordinary DMA latency.
+
+For ``s_coef_`` a short line or an early start of frame also stops the stream's lead: the tracker holds the next beat until the pipeline has passed the filler positions, so that the ring never needs to remember which of its entries are filler.
+
+A frame opens when its raw start of frame is accepted. The ``s_prevbin_`` frame opens at the vote done of the frame before, because until then the band still holds rows that the last block row needs.
+
+Frame start and vertical blanking
+---------------------------------
+
+The raw start of frame of frame n + 1 is accepted when all of these hold:
+
+* every position of frame n has been admitted;
+* the vote of frame n is done;
+* the staged set has been refreshed since the pixel-domain reset, and its powers are up to date.
+
+The set in force is taken at that moment. The vote is done when the last block row has finished, been abandoned or been skipped and the histogram has been read out. The last block row is given a deadline of 8,192 clocks after the last position of the frame is admitted, since no later binned row will reuse its ring slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last pixel
+     - Clocks, usual
+     - Clocks, at most
+   * - pipeline drain to the last binned row
+     - 30
+     - 30
+   * - last block row, 20 blocks of at most 320 clocks
+     - 3,400
+     - 8,192 (deadline)
+   * - flag fill of an abandoned row
+     - 0
+     - 32
+   * - vote read-out, 81 bins
+     - 100
+     - 128
+   * - start-of-frame checks
+     - 4
+     - 16
+   * - total
+     - 3,534
+     - 8,398
+
+The vertical blanking of the frame timing is 16 lines, or 20,736 clocks, so a start of frame is never held under the frame timing even with ``s_prevbin_`` missing its last row, with a margin of 12,338 clocks (9.5 lines). A start of frame that comes sooner is held until the block is ready.
+
+Motion estimator
+----------------
+
+Binning
+~~~~~~~
+
+Corrected pixels are summed eight at a time along a line in flops. Each 8-pixel sum (17 bits) is added into ``colsum`` at address x / 8, which starts afresh on lines with y mod 8 = 0. On lines with y mod 8 = 7 the 20-bit sum S of the 8 x 8 pixels gives the binned pixel ``min(255, S >> BINNING)``. Four binned pixels make a word, lowest x in bits 7:0. Each word is written into ``ring`` and sent on ``m_bin_``, with ``tuser`` on the first word of the frame and ``tlast`` on the last word of each binned row. Filler pixels are binned as zero.
+
+``ring`` keeps binned row j in slot j mod 12, at address 40 (j mod 12) + x / 32. ``band0`` and ``band1`` keep binned row j of the previous frame in slot j mod 24, at address 20 (j mod 24) + w / 2, even words w in ``band0`` and odd ones in ``band1``.
+
+Matching
+~~~~~~~~
+
+Let R = (``SAD_COLUMNS`` - 1) / 2, the search range in binned pixels. For block (k, b), whose top left binned pixel is (8b, 8k), and candidate (dx, dy), the sum of absolute differences is
+
+.. code-block:: text
+
+   SAD(dx, dy) = sum over i, j in 0..7 of |cur(8b + j, 8k + i) - prev(8b + j + dx, 8k + i + dy)|
+
+with cur the current binned frame and prev the previous one. A candidate is valid when its window lies inside the binned frame, so a corner block has (R + 1)^2 valid candidates. The block's shift is the valid candidate with the smallest SAD, ties going to the smaller shift: the smaller |dx| + |dy|, then the smaller dy, then the smaller dx.
+
+Block row k starts when binned rows 8k to 8k + 7 are in ``ring``, the band holds previous rows up to min(8k + 7 + R, H / 8 - 1), and block row k - 1 has finished. Its blocks are matched from west to east. Each block is loaded from ``ring`` into a register block buffer (sixteen words), then run through ``SAD_COLUMNS`` columns, one per dx. A step takes one block row i at one dy, reads the reference row segment of 8 + 2R pixels from ``band0`` and ``band1`` (two words from each per clock), and adds the row's eight absolute differences into the column's accumulator for that dy. A block takes 8 ``SAD_COLUMNS`` steps and at most 320 clocks.
+
+A block row's shifts enter the vote only when the whole row has finished. A block row is abandoned (an overrun) when it has not finished by the time the first word of binned row 8k + 12 is written, or, for the last block row, by its deadline. An abandoned or never-started row casts no vote, flags every region it covers, and sets ``ERROR[5]``.
+
+Vote
+~~~~
+
+The histogram has one counter per candidate. When the frame's last block row is done, the candidate with the most votes becomes the global shift S(n), ties going to the smaller shift as above. With no vote cast, S(n) is (0, 0). S(n) and the number of votes go to ``SHIFT``, the vote done sets ``IRQ_STATUS[0]``, and S(n) comes into force at the next start of frame. The DMA fetches frame n + 1's ``s_prev_`` displaced by S(n).
+
+Region flags
+~~~~~~~~~~~~
+
+While block (k, b) is matched, the residual at the shift in force (the S(n - 1) of frame n) is summed for each of its 16 regions of 2 x 2 binned pixels. A region is flagged (bit set) when its residual exceeds the motion threshold, or when its reference at that shift lies outside the binned frame. The 16 flags of a block go into ``flags`` as one half word, at address k x ceil(W / 128) + b / 2, half b mod 2, bit 4 (row within the block) + column. One word never holds two block rows, so a flag write never meets an LMS read on one word.
+
+Frame n + 1 reads the flags of frame n for its pixels. A frame's flags are measured at S(n - 1) and applied with S(n), which agree only when the shift held still, so an update also needs S(n) = S(n - 1).
+
+Parameters and crossing
+-----------------------
+
+The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A copy takes at most 3 ``clk_pix`` and 3 ``clk_apb`` cycles each way, about 0.2 us, which gives the 0.5 us of the interface note with margin. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
+
+While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
+
+The frame history is two bits, clean(n - 1) and clean(n), shifted at each vote done. A frame is clean when no framing error, parameter error or overrun was seen between the vote done before it and its own. A reset of the pixel domain clears the history, and a reset of the APB domain clears it and marks the frame in progress unclean.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pixel domain
+     - APB domain
+   * - ``rst_pix_n``
+     - everything, including trackers, ring pointers, vote, history, staged set and shift
+     - nothing. Pixel status reads as reset through the crossing
+   * - ``rst_apb_n``
+     - history cleared, frame in progress unclean, staged set refreshed to reset values when the crossing restarts
+     - registers to reset values, sticky bits cleared
+
+The memories are not cleared. The ring, the band and the flags are written before they are read in every frame that can make an update.
+
+Clocks, modes and scan
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk_pix``
+     - ``clk_apb``
+   * - ``func``
+     - 0
+     - 0
+     - 12.36 ns
+     - 20 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 40 ns
+     - 40 ns
+
+There are no generated, divided or multiplexed clocks. The two domains meet only in ``nuc_param_cdc`` and in the reset synchronizers. In ``test_mode`` the reset synchronizers are bypassed so that the reset ports drive the flops directly.
+
+Every flop is a scan flop except the 18 chip-select flops of the macros, whose D input holds them at deselect while ``scan_en`` is high, so that the macros stay idle during shift. Chains 0 to 6 hold ``clk_pix`` flops and chain 7 the ``clk_apb`` flops. They are stitched by location after global placement and balanced in length, and no chain ends on a synchronizer's first stage.
+
+Clock gates (``nuc_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp`` with its scan enable on ``scan_en``) sit at unit level: the SAD array and block buffer, the vote histogram, the binning accumulators, the pipeline while no pixel is in flight, and the register bank.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock's trunk, from its port down to the inputs of the clock gates and of the leaf buffers, is routed on met3 and met4 only at double width and double spacing. Leaf nets keep the default rules. The 18 macro clock pins hang on the register tree at the flops' insertion delay, because the half-cycle read and the write setup both count from them.
+
+Automotive grade
+----------------
+
+A build-time script reads the installed kit and writes the grade for the flow and the constraints, tightening only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - late and early cell derate
+     - 1.09, 0.91
+     - 5% OCV and 4% aging
+   * - SRAM derate
+     - 1.14, 0.86
+     - 10% for a typical-only view and 4% aging
+   * - net derate
+     - 1.05, 0.95
+     - 5% OCV, no aging
+   * - maximum transition
+     - 0.75 ns data, 0.40 ns clock
+     -
+   * - uncertainty
+     - 0.36 ns setup, 0.05 ns hold
+     - both modes
+
+At the slow corner a pipeline stage has 12.36 - 0.36 = 12.0 ns, less the flop's clock-to-output and setup under the 1.09 derate. A 16 x 16 product in two stages fits with about 3 ns to spare on each.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (write)
+     - Port 1 (read)
+   * - ``fac0``, ``fac1``
+     - 512 x 32
+     - ``s_coef_``: (a1, a2) and (a3, g1)
+     - pipeline
+   * - ``ref_even``, ``ref_odd``
+     - 256 x 32
+     - write-back, ``s_coef_``: (o, g)
+     - pipeline, ``m_coef_``
+   * - ``colsum``
+     - 256 x 32
+     - column sums (160 used)
+     - column sums
+   * - ``ring``
+     - 512 x 32
+     - binned rows (480 used)
+     - block loads
+   * - ``band0``, ``band1``
+     - 512 x 32
+     - ``s_prevbin_`` (480 used each)
+     - reference segments
+   * - ``flags``
+     - 256 x 32
+     - region flags (160 used)
+     - LMS
+
+Port 0 of every macro only writes. Every macro stands behind ``nuc_sram_512x32`` or ``nuc_sram_256x32``, which drive every address, data and control pin straight from a flop and capture every read in flops next to the ``dout1`` pins with no logic between. A request presented to a wrapper in one cycle reaches the macro's pins in the next and its read data is in the capture flops at the end of the one after. A read and a write of the same word never reach a macro at the same edge. The macros' Liberty is typical only, so every figure that rests on their timing is an estimate.
+
+Floorplan
+---------
+
+The core is (standard cells + macros) / 0.45 at the synthesized netlist, about 1.6 : 1 with the long side south. The macros take 2.186 mm2 (five 683.1 x 416.5 um and four 479.8 x 397.5 um). With about 0.45 mm2 of cells, the core is about 5.86 mm2, roughly 3,060 x 1,910 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place (core coordinates, um)
+   * - south band
+     - y 0 to 150, full width: boundary registers and FIFOs under the pins
+   * - ``fac0``, ``fac1``
+     - x 60 and 803, y 150, R0, port 0 facing the band under the ``s_coef_`` pins
+   * - ``ref_even``, ``ref_odd``
+     - x 60 and 600, y 697, MX, read ports of all four facing the 130 um channel between the rows
+   * - ``band0``, ``band1``, ``ring``
+     - a row from x 831, y 1,433, MX, read ports facing the SAD array below
+   * - ``flags``, ``colsum``
+     - a column at x 2,520, y 518 to 1,373
+   * - pipeline and LMS
+     - east of the tile macros, at the mouth of the read channel
+   * - SAD array, vote, binning
+     - centre and east, under the band row and beside ``colsum``
+   * - APB and crossing
+     - north-west, beside the APB pins
+
+Every macro edge carries signal pins and the macros block met1 to met4, so every macro stands at least 60 um from the core edge and from the next macro, and keeps R0 or MX so that its met4 supply stripes stay vertical. The floorplan script derives the final coordinates from the core size and places the flops of each wrapper beside their macro pins, because a ``dout`` pin drives at most 27.6 fF (about 175 um of wire) and no buffer may stand between it and its flop. The streams take the south edge in port-list order, west to east, each bus contiguous. APB, ``irq``, both clocks, both resets and scan take the west edge. The power grid is met4 vertical and met5 horizontal straps over the core, with only met5 over the macros, joined to their met4 stripes. Signals route on met1 to met4.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Need
+     - Provision
+     - Margin
+   * - write-back after read
+     - 15 cycles
+     - 12 cycles
+     - 3 register stages
+   * - vertical blanking
+     - 8,398 clocks at most
+     - 20,736 clocks
+     - 12,338 clocks
+   * - block row
+     - 82,944 clocks between block rows
+     - 6,400 clocks at most
+     - about 13 times
+   * - ``ring``
+     - 12 rows of 40 words
+     - 512 words
+     - 32 words
+   * - ``band0``, ``band1``
+     - 24 rows of 20 words each
+     - 512 words each
+     - 32 words each
+   * - ``flags``
+     - 16 block rows of 10 words
+     - 256 words
+     - 96 words
+   * - vote counter
+     - 320 blocks
+     - 9 bits
+     - 191
