@@ -14,6 +14,7 @@
     "rtl/nuc_gradient.sv",
     "rtl/nuc_lms.sv",
     "rtl/nuc_tile_buffer.sv",
+    "rtl/nuc_stream_tracker.sv",
     "rtl/nuc_frame_ctrl.sv",
     "rtl/nuc_binning.sv",
     "rtl/nuc_band.sv",
@@ -25,16 +26,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_pix", "period_ns": 12.36, "target_ns": 12.36},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_pix",
+      "period_ns": 12.36,
+      "target_ns": 12.36
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_pix_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_pix_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "transom_nuc_tb",
-    "files": ["tb/transom_nuc_tb.sv"],
+    "files": [
+      "tb/transom_nuc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -53,9 +76,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/transom_nuc.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/transom_nuc.sdc"]},
-  "goal": {"figure": "bench_pixels_per_clock", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/transom_nuc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_clock",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

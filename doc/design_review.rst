@@ -15,7 +15,7 @@ The plan was reviewed before design work by reading it against the requirements,
    * - DR-1
      - An even pixel admitted at t and its odd partner at t + 2 after a one-cycle gap: a shared pair read comes too late for the even pixel, and without a gap the pair write-back lands at read + 16, over the 15-cycle limit.
      - serious
-     - Each pixel reads its own bank at admission and writes back in its own cycle 12. The streams take the free cycles, alternating banks.
+     - Each pixel reads its own bank at admission and writes it back 11 cycles later. The streams take the free cycles, alternating banks.
      - ``test=gaps``, and the RTL assertion that every write-back comes within 15 cycles of its read
    * - DR-2
      - ``tlast`` on beat 1,000 of line 10: entries (10, 1000) to (10, 1279) are never written back, ``m_coef_`` stops, ``s_coef_`` stops 512 entries later and ``s_raw_tready`` stays low until reset.

@@ -168,7 +168,7 @@ Filler never stalls the pipeline. A pixel whose raw value is filler goes out on 
 Registers
 ---------
 
-The APB3 slave has no wait states once out of reset. ``apb_pready`` is low while the APB domain is in reset and for the two ``clk_apb`` cycles of its reset synchronizer, so an access that starts in the first cycle after ``rst_apb_n`` rises is stretched until the registers can take it. ``apb_pslverr`` is high on any access to an address not listed below. A write to a read-only register is ignored without an error.
+The APB3 slave has no wait states once out of reset. ``apb_pready`` is low while the APB domain is in reset and for three ``clk_apb`` cycles after ``rst_apb_n`` rises (two for the reset synchronizer and one for the flop that drives it), so an access that starts in the first cycle after ``rst_apb_n`` rises is stretched until the registers can take it. ``apb_pslverr`` is high on any access to an address not listed below. A write to a read-only register is ignored without an error.
 
 Parameter registers carry a parity bit in bit 31. A register is consistent when the XOR of all 32 bits is zero. Reserved bits read as written in parameter registers (they count in the parity) and as zero elsewhere.
 
@@ -205,7 +205,7 @@ Parameter registers carry a parity bit in bit 31. A register is consistent when 
      - ``IRQ_STATUS``
      - W1C
      - 0x0000_0000
-     - sticky: [0] vote done, [1] any new ``ERROR`` bit
+     - sticky: [0] vote done, [1] an ``ERROR`` bit went from clear to set
    * - 0x014
      - ``IRQ_ENABLE``
      - RW

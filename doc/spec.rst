@@ -96,7 +96,7 @@ With ``so`` and ``sg`` from ``LMS``:
    o' = sat_s16(o + rnd(8 e, so))
    g' = sat_u16(g - rnd(E, sg))
 
-A pixel that is brighter than its displaced previous pixel raises its offset and, where d is positive, lowers its gain. A pixel that makes no update keeps (o, g). The reset steps (``so`` = 4, ``sg`` = 20) move an offset by half a DN per frame for an error of one DN. The gain moves by one LSB for an error of 8 DN on a pixel 8,192 DN above its offset.
+A pixel that is brighter than its displaced previous pixel raises its offset and, where d is positive, lowers its gain. A pixel that makes no update keeps (o, g). With the reset steps (``so`` = 4, ``sg`` = 20) an error of one DN moves an offset by one LSB (1/8 DN) per frame. The gain moves by one LSB for an error of 8 DN on a pixel 8,192 DN above its offset.
 
 Gradient test
 ~~~~~~~~~~~~~
@@ -106,7 +106,7 @@ The test passes when ``|c(x, y) - c(x - 1, y)|`` and ``|p(x, y) - p(x - 1, y)|``
 Pipeline
 --------
 
-A pixel is admitted when its raw value, its coefficients and its previous pixel are each at hand or known to be filler, and every output buffer has room for what it will produce. After admission the pipeline never stalls, so its latency is fixed. Each pixel reads its refined word from its own bank (even or odd x) in its admission cycle and writes it back in its cycle 12.
+A pixel is admitted when its raw value, its coefficients and its previous pixel are each at hand or known to be filler, and every output buffer has room for what it will produce. After admission the pipeline never stalls, so its latency is fixed. Each pixel reads its refined word from its own bank (even or odd x) in its admission cycle and writes it back 11 cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -114,27 +114,29 @@ A pixel is admitted when its raw value, its coefficients and its previous pixel 
    * - Cycle
      - Stage
    * - 0
-     - pixel admitted, address flops of ``fac0``, ``fac1`` and its refined bank loaded
+     - pixel admitted, address flops of ``fac0``, ``fac1``, its refined bank and ``flags`` loaded
    * - 1
      - macros read, data captured in the flops beside ``dout1`` at the end of the cycle
-   * - 2, 3
-     - a1 x tau, a2 x tau2, a3 x tau3 and g1 x tau (two-stage multipliers)
+   * - 2
+     - a1 x tau, a2 x tau2, a3 x tau3 and g1 x tau as carry-save pairs, with the r, o and g terms in the same rows
+   * - 3
+     - d and G
    * - 4
-     - ``off`` and ``G``
+     - d x G as a carry-save pair
    * - 5
-     - d
-   * - 6, 7
-     - d x G
+     - round and saturate to c
+   * - 6
+     - c out to the ``m_pix_`` buffer and to binning, e
+   * - 7
+     - e x d as a carry-save pair, 8e shifted by ``so``, gradient test
    * - 8
-     - round and saturate, c out to the ``m_pix_`` buffer and to binning, e
-   * - 9, 10
-     - e x d, gradient test, region flag and position gates
-   * - 11
+     - E shifted by ``sg``
+   * - 9
      - o' and g', gate and saturate
-   * - 12
-     - write-back address and data flops loaded
+   * - 10
+     - write request presented, write-back flops loaded at the end of the cycle
 
-The write-back comes 12 cycles after the read, against the limit of 15 set by the DMA's tile schedule, which leaves three cycles for register stages that placement may need. An RTL assertion holds every write-back within 15 cycles of its read.
+The write-back flops load 11 cycles after the read's, against the limit of 15 set by the DMA's tile schedule, which leaves four cycles for register stages that placement may need. An RTL assertion holds every write-back within 15 cycles of its read.
 
 The output buffers hold 16 entries each. A pixel is admitted only if the ``m_pix_`` and ``m_coef_`` buffers, counting every pixel already in flight toward them, have a free entry, and if the ``m_bin_`` buffer has room for two more words than are in flight. With a sink that never stalls, the buffers stay near empty and admission never waits on them.
 
@@ -173,7 +175,11 @@ A stream delivers filler for the positions it cannot give: the rest of a short l
 
 For ``s_coef_`` a short line or an early start of frame also stops the stream's lead: the tracker holds the next beat until the pipeline has passed the filler positions, so that the ring never needs to remember which of its entries are filler.
 
-A frame opens when its raw start of frame is accepted. The ``s_prevbin_`` frame opens at the vote done of the frame before, because until then the band still holds rows that the last block row needs.
+A frame opens when its raw start of frame is accepted. The ``s_prevbin_`` frame opens at the vote done of the frame before, because until then the band still holds rows that the last block row needs. The first ``s_prevbin_`` frame after a pixel-domain reset opens with the first raw start of frame, so that it is tracked against the geometry in force.
+
+Until the first raw start of frame after a pixel-domain reset has been accepted, beats that the trackers drop are not framing errors, since the DMA is expected to be in mid-frame. When a frame opens while the ``s_coef_`` or ``s_prev_`` tracker is dropping, that stream is filler for the whole frame and its framing error is raised then. Updates therefore start in the third frame after an ordinary reset.
+
+An ``s_prevbin_`` frame still in progress at the vote done (its last rows late) is finished by dropping its remaining beats without a framing error, because the overrun bit already reports it. Its next start of frame opens the next frame.
 
 Frame start and vertical blanking
 ---------------------------------
@@ -232,7 +238,7 @@ Let R = (``SAD_COLUMNS`` - 1) / 2, the search range in binned pixels. For block 
 
    SAD(dx, dy) = sum over i, j in 0..7 of |cur(8b + j, 8k + i) - prev(8b + j + dx, 8k + i + dy)|
 
-with cur the current binned frame and prev the previous one. A candidate is valid when its window lies inside the binned frame, so a corner block has (R + 1)^2 valid candidates. The block's shift is the valid candidate with the smallest SAD, ties going to the smaller shift: the smaller |dx| + |dy|, then the smaller dy, then the smaller dx.
+with cur the current binned frame and prev the previous one. A candidate is valid when its window lies inside the binned frame, so a corner block has (R + 1)^2 valid candidates. The block's shift is the valid candidate with the smallest SAD, ties going to the smaller shift: the smaller |dx| + |dy|, then the smaller signed dy, then the smaller signed dx.
 
 Block row k starts when binned rows 8k to 8k + 7 are in ``ring``, the band holds previous rows up to min(8k + 7 + R, H / 8 - 1), and block row k - 1 has finished. Its blocks are matched from west to east. Each block is loaded from ``ring`` into a register block buffer (sixteen words), then run through ``SAD_COLUMNS`` columns, one per dx. A step takes one block row i at one dy, reads the reference row segment of 8 + 2R pixels from ``band0`` and ``band1`` (two words from each per clock), and adds the row's eight absolute differences into the column's accumulator for that dy. A block takes 8 ``SAD_COLUMNS`` steps and at most 320 clocks.
 
@@ -253,7 +259,7 @@ Frame n + 1 reads the flags of frame n for its pixels. A frame's flags are measu
 Parameters and crossing
 -----------------------
 
-The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A copy takes at most 3 ``clk_pix`` and 3 ``clk_apb`` cycles each way, about 0.2 us, which gives the 0.5 us of the interface note with margin. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
+The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A write reaches the staged set within 6 ``clk_pix`` and 3 ``clk_apb`` cycles (134 ns), which gives the 0.5 us of the interface note with margin. A pixel event reaches the APB registers within 3 ``clk_pix`` and 6 ``clk_apb`` cycles (157 ns). A pixel-domain reset returns the staged set to the reset values until the first copy after it. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
 
 While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
 
@@ -337,7 +343,7 @@ A build-time script reads the installed kit and writes the grade for the flow an
      - 0.36 ns setup, 0.05 ns hold
      - both modes
 
-At the slow corner a pipeline stage has 12.36 - 0.36 = 12.0 ns, less the flop's clock-to-output and setup under the 1.09 derate. A 16 x 16 product in two stages fits with about 3 ns to spare on each.
+At the slow corner a pipeline stage has 12.36 - 0.36 = 12.0 ns, less the flop's clock-to-output and setup under the 1.09 derate. A plain split of a 16 x 16 product into two stages left five full adders and a carry-propagate adder in the first stage, which missed after placement, so each product is built as radix-4 Booth rows reduced to a carry-save pair in its first stage and added in its second.
 
 Memories
 --------
@@ -417,8 +423,8 @@ Sizes and margins
      - Margin
    * - write-back after read
      - 15 cycles
-     - 12 cycles
-     - 3 register stages
+     - 11 cycles
+     - 4 register stages
    * - vertical blanking
      - 8,398 clocks at most
      - 20,736 clocks
