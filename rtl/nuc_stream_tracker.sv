@@ -1,0 +1,222 @@
+// Frame position tracker for one pixel-rate input stream.
+`default_nettype none
+
+module nuc_stream_tracker #(
+  parameter bit FOLLOWER = 1'b1
+) (
+  input  wire         clock,
+  input  wire         reset_n,
+
+  input  wire  [10:0] width,
+  input  wire  [10:0] height,
+
+  // HEAD OF THE SKID BUFFER
+  input  wire         in_valid,
+  input  wire         in_user,
+  input  wire         in_last,
+  output logic        in_ready,
+
+  // FRAME START
+  input  wire         start_allowed,         // leader: start-of-frame checks passed
+  input  wire         frame_open,            // follower: raw start of frame accepted
+  output logic        start,
+
+  // STORE
+  input  wire         store_ready,
+  output logic        store,
+
+  // FILLER
+  input  wire         filler_taken,
+  input  wire         taken_line_end,
+  input  wire         taken_frame_end,
+  output logic        filler,
+
+  output logic        framing_error
+);
+
+  typedef enum logic [1:0] {
+    WAITING,
+    ALIGNED,
+    SKIPPING,
+    DROPPING
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+  logic [10:0] x;
+  logic [10:0] y;
+  logic [10:0] x_next;
+  logic [10:0] y_next;
+  logic        opened;
+  logic        skip_done;
+  logic        skip_done_next;
+  logic        filler_line;
+  logic        filler_frame;
+  logic        set_filler_line;
+  logic        set_filler_frame;
+  logic        use_open;
+  logic        may_start;
+
+  assign filler    = filler_line || filler_frame;
+  assign may_start = FOLLOWER ? opened : start_allowed;
+
+  // LABEL AND STEP
+  logic line_end;
+  logic last_line;
+
+  assign line_end  = x == width - 11'd1;
+  assign last_line = y == height - 11'd1;
+
+  always_comb begin
+    state_next       = state;
+    x_next           = x;
+    y_next           = y;
+    skip_done_next   = skip_done;
+    in_ready         = 1'b0;
+    store            = 1'b0;
+    start            = 1'b0;
+    framing_error    = 1'b0;
+    set_filler_line  = 1'b0;
+    set_filler_frame = 1'b0;
+    use_open         = 1'b0;
+
+    case (state)
+      WAITING, DROPPING: begin
+        // A follower still dropping when its frame opens gives filler for
+        // the whole frame, and a tuser found later waits for the next one.
+        if (state == DROPPING && FOLLOWER && opened) begin
+          use_open         = 1'b1;
+          set_filler_frame = 1'b1;
+        end
+        if (in_valid && !in_user) begin
+          in_ready = 1'b1;
+          if (state == WAITING) begin
+            framing_error = 1'b1;
+            state_next    = DROPPING;
+          end
+        end else if (state == DROPPING && FOLLOWER && opened) begin
+          if (in_valid)
+            state_next = WAITING;
+        end else if (in_valid && may_start && store_ready && !filler) begin
+          in_ready = 1'b1;
+          store    = 1'b1;
+          start    = 1'b1;
+          use_open = 1'b1;
+          // W is at least 128, so tlast on the first beat is always a short line
+          if (in_last) begin
+            framing_error   = 1'b1;
+            set_filler_line = 1'b1;
+            x_next          = '0;
+            y_next          = 11'd1;
+          end else begin
+            x_next = 11'd1;
+            y_next = '0;
+          end
+          state_next = ALIGNED;
+        end else if (in_valid) begin
+          state_next = WAITING;
+        end
+      end
+
+      ALIGNED: begin
+        if (in_valid && in_user) begin
+          framing_error    = 1'b1;
+          set_filler_frame = 1'b1;
+          state_next       = WAITING;
+        end else if (in_valid && store_ready && !filler) begin
+          in_ready = 1'b1;
+          store    = 1'b1;
+          if (in_last || line_end) begin
+            x_next = '0;
+            y_next = y + 11'd1;
+            if (!line_end) begin
+              framing_error   = 1'b1;
+              set_filler_line = 1'b1;
+            end
+            if (!in_last) begin
+              framing_error  = 1'b1;
+              skip_done_next = last_line;
+              state_next     = SKIPPING;
+            end else if (last_line) begin
+              state_next = WAITING;
+            end
+          end else begin
+            x_next = x + 11'd1;
+          end
+        end
+      end
+
+      SKIPPING: begin
+        if (in_valid && in_user) begin
+          if (!skip_done) begin
+            framing_error    = 1'b1;
+            set_filler_frame = 1'b1;
+          end
+          state_next = WAITING;
+        end else if (in_valid) begin
+          in_ready = 1'b1;
+          if (in_last)
+            state_next = skip_done ? WAITING : ALIGNED;
+        end
+      end
+
+      default: state_next = DROPPING;
+    endcase
+  end
+
+  // STATE
+  // After a reset a stream waits for a start of frame, so that the beats it
+  // drops before its first tuser count as framing errors.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state     <= WAITING;
+      x         <= '0;
+      y         <= '0;
+      skip_done <= 1'b0;
+    end else begin
+      state     <= state_next;
+      x         <= x_next;
+      y         <= y_next;
+      skip_done <= skip_done_next;
+    end
+  end
+
+  // Admission consumes a filler run only after the beats stored before it,
+  // so a run ends at the position where admission finishes its line or frame.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      filler_line  <= 1'b0;
+      filler_frame <= 1'b0;
+    end else begin
+      if (set_filler_line)
+        filler_line <= 1'b1;
+      else if (filler_taken && taken_line_end)
+        filler_line <= 1'b0;
+      if (set_filler_frame)
+        filler_frame <= 1'b1;
+      else if (filler_taken && taken_frame_end)
+        filler_frame <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      opened <= 1'b0;
+    else if (FOLLOWER && frame_open)
+      opened <= 1'b1;
+    else if (use_open)
+      opened <= 1'b0;
+  end
+
+  // ASSERTIONS
+  filler_taken_in_run: assert property (
+    @(posedge clock) disable iff (!reset_n)
+    !filler_taken || filler);
+
+  opened_between_frames: assert property (
+    @(posedge clock) disable iff (!reset_n)
+    !(FOLLOWER && frame_open) || (!opened && state != ALIGNED && !filler));
+
+endmodule
+
+`default_nettype wire

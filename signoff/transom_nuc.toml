@@ -1,0 +1,97 @@
+include = "signoff/transom_nuc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/transom_nuc/1_synth.v"
+odb = "build/transom_nuc/6_final.odb"
+gds = "build/transom_nuc/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/transom_nuc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/transom_nuc.sdc"]
+
+# MACROS
+# The kit's SRAM LEFs carry no antenna values. The grade script writes copies
+# with a gate area on every input pin, so that the router repairs those nets.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/grade/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*macro/addr0*", "*macro/addr1*", "*macro/wmask0*"]
+reason = "the SRAM views limit address and mask pins to 0.04 ns, which no cell meets. They are held to the grade's 0.75 ns instead"
+
+# PORT BUDGETS, SCAN AND SHIFT MODE
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["s_raw_*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["m_pix_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["s_coef_*", "s_prev_*", "s_prevbin_*", "m_coef_*", "m_bin_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["apb_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_pix_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the reset ports drive the flops directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+    "*crossing*apb_alive_q*", "*crossing*apb_peer_down_q*", "*crossing*param_request_q*", "*crossing*status_ack_q*",
+    "*crossing*pixel_alive_q*", "*crossing*pixel_peer_down_q*", "*crossing*param_ack_q*", "*crossing*status_request_q*",
+]
+reason = "alive flags and request and acknowledge toggles of the parameter and status handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*crossing*param_hold_q*", "*crossing*status_hold_*"]
+reason = "held parameter and status words, stable while their request toggle is in flight and taken once it is synchronized"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis, and scan_out is tied low in the RTL until the chains are stitched"
+
+[power]
+workload = "test=workload"
