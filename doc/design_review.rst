@@ -35,7 +35,7 @@ The plan was reviewed before design work by reading it against the requirements,
    * - DR-5
      - With no vertical blanking, frame N + 1's set is committed while frame N's pixels are in flight, tau squared and cubed are not ready for pixel 0, and S(N) exists only after frame N's last pixel.
      - serious
-     - The specification derives the minimum blanking (8,398 clocks at most, against 20,736). A start of frame is held until the block is ready and the powers belong to the staged tau.
+     - The specification derives the minimum blanking (8,520 clocks at most, against 20,736). A start of frame is held until the block is ready and the powers belong to the staged tau.
      - ``test=workload`` (pixels per clock 1.0), ``test=blanking``
    * - DR-6
      - The camera pans and stops while a truck keeps moving: frame n measures flags at S(n - 1) and frame n + 1 compares at S(n), so the offsets absorb the truck.

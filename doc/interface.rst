@@ -149,7 +149,7 @@ Pixels are sent in raster order. ``s_prev_`` carries, for the current pixel (x, 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one raw pixel in every clock in which ``s_raw_tvalid`` is high, so long as ``s_coef_`` and ``s_prev_`` keep pace, every output is taken within its buffer's depth, and the vertical blanking is at least the minimum of the specification (8,398 clocks in the worst case, against 20,736 in the frame timing). ``s_raw_tready`` falls only while the block waits for another input or an output, while a start of frame is held, and during a reset.
+The block accepts one raw pixel in every clock in which ``s_raw_tvalid`` is high, so long as ``s_coef_`` and ``s_prev_`` keep pace, every output is taken within its buffer's depth, and the vertical blanking is at least the minimum of the specification (8,520 clocks in the worst case, against 20,736 in the frame timing). ``s_raw_tready`` falls only while the block waits for another input or an output, while a start of frame is held, and during a reset.
 
 A start of frame on ``s_raw_`` is accepted only when the previous frame has been admitted whole, its vote is done, and the parameters are staged. ``s_coef_`` and ``s_prev_`` hold their start-of-frame beat until the raw start of frame has been accepted. ``s_prevbin_`` holds its start-of-frame beat until the vote of the frame in progress is done.
 
@@ -161,7 +161,9 @@ Each input stream is tracked against the geometry in force. Anything else is a f
 * a line that ends with ``tlast`` before beat W. The rest of the line is filler for that stream.
 * a line whose beat W has no ``tlast``. Following beats are dropped up to and including the next one with ``tlast``.
 * ``tuser`` on a beat other than the first of a frame (an early start of frame). The rest of the frame is filler for that stream, and the beat is held for the next frame.
-* a beat without ``tuser`` where a frame must begin. It is dropped, and the stream drops beats until its next ``tuser``. While it does, it is filler for the rest of the frame in progress, or for the whole of the next one.
+* a beat without ``tuser`` where a frame must begin. It is dropped, and the stream drops beats until its next ``tuser``. While it does, ``s_raw_``, ``s_coef_`` and ``s_prev_`` are filler for the rest of the frame in progress, or for the whole of the next one. ``s_prevbin_`` instead takes its next ``tuser`` as the start of the band frame that is open, and the rows it missed are late.
+
+Until the first raw start of frame after a pixel-domain reset has been accepted, dropped beats are not framing errors.
 
 Filler never stalls the pipeline. A pixel whose raw value is filler goes out on ``m_pix_`` as zero. A pixel whose coefficients are filler is corrected with zero offset and unity gain and leaves ``m_coef_`` with ``tkeep`` low. A filler pixel with real coefficients sends them out on ``m_coef_`` unchanged with ``tkeep`` high. No filler position makes an update. The DMA counts a beat with ``tkeep`` low but leaves its memory word unchanged.
 

@@ -138,7 +138,27 @@ A pixel is admitted when its raw value, its coefficients and its previous pixel 
 
 The write-back flops load 11 cycles after the read's, against the limit of 15 set by the DMA's tile schedule, which leaves four cycles for register stages that placement may need. An RTL assertion holds every write-back within 15 cycles of its read.
 
-The output buffers hold 16 entries each. A pixel is admitted only if the ``m_pix_`` and ``m_coef_`` buffers, counting every pixel already in flight toward them, have a free entry, and if the ``m_bin_`` buffer has room for two more words than are in flight. With a sink that never stalls, the buffers stay near empty and admission never waits on them.
+The output buffers hold 16 entries each. Admission counts credits, which a pixel holds from its admission until its word leaves the buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Credits
+     - Held with a free sink
+   * - ``m_pix_``
+     - 16 (buffer)
+     - 8 clocks
+   * - ``m_coef_``
+     - 24 (buffer and a 32-entry token queue)
+     - 17 clocks
+   * - ``m_bin_``
+     - room for 3 more words
+     -
+
+A pixel holds its ``m_coef_`` credit from admission through its write-back and the read of its word, at least 17 clocks, so 16 credits could not keep one pixel per clock and the token queue makes up the difference. With a sink that never stalls, the buffers stay near empty and admission never waits on them.
+
+The first pixel of a frame waits until four coefficients are in the ring, or until six raw beats are queued, or until its coefficients are known to be filler. Without that lead the write-backs of the first pixels take the bank ports that ``s_coef_`` needs, and the frame's first line stalls. The raw input has an 8-entry queue behind its skid buffer, so this wait never reaches ``s_raw_tready``.
 
 Coefficient ring
 ~~~~~~~~~~~~~~~~
@@ -179,7 +199,7 @@ A frame opens when its raw start of frame is accepted. The ``s_prevbin_`` frame 
 
 Until the first raw start of frame after a pixel-domain reset has been accepted, beats that the trackers drop are not framing errors, since the DMA is expected to be in mid-frame. When a frame opens while the ``s_coef_`` or ``s_prev_`` tracker is dropping, that stream is filler for the whole frame and its framing error is raised then. Updates therefore start in the third frame after an ordinary reset.
 
-An ``s_prevbin_`` frame still in progress at the vote done (its last rows late) is finished by dropping its remaining beats without a framing error, because the overrun bit already reports it. Its next start of frame opens the next frame.
+An ``s_prevbin_`` frame still in progress at the vote done (its last rows late) is finished by dropping its remaining beats without a framing error, because the overrun bit already reports it. Its next start of frame opens the next frame. A tracker that is dropping when its band frame opens takes its next ``tuser`` as the start of that open frame, so that a stray beat between frames cannot leave the band a frame behind for good. A beat without ``tuser`` in front of an open band frame that has not started is a framing error, but the frame stays open and the next ``tuser`` starts it. A long last row that is still being skipped at the vote done is skipped to its ``tlast`` without a further error.
 
 Frame start and vertical blanking
 ---------------------------------
@@ -202,22 +222,22 @@ The set in force is taken at that moment. The vote is done when the last block r
      - 30
      - 30
    * - last block row, 20 blocks of at most 320 clocks
-     - 3,400
+     - 6,000
      - 8,192 (deadline)
    * - flag fill of an abandoned row
      - 0
      - 32
-   * - vote read-out, 81 bins
-     - 100
-     - 128
+   * - last row's votes into the histogram, then read-out
+     - 246
+     - 250
    * - start-of-frame checks
      - 4
      - 16
    * - total
-     - 3,534
-     - 8,398
+     - 6,280
+     - 8,520
 
-The vertical blanking of the frame timing is 16 lines, or 20,736 clocks, so a start of frame is never held under the frame timing even with ``s_prevbin_`` missing its last row, with a margin of 12,338 clocks (9.5 lines). A start of frame that comes sooner is held until the block is ready.
+The vertical blanking of the frame timing is 16 lines, or 20,736 clocks, so a start of frame is never held under the frame timing even with ``s_prevbin_`` missing its last row, with a margin of 12,216 clocks (9.4 lines). The usual figures are those of the built array at eleven columns and 1,280 pixels a line, where we measured 6,260 clocks from the last pixel to the vote done. The worst measured case, a last band row that arrives just in time for the row to finish inside the deadline, took 8,439 clocks. A start of frame that comes sooner is held until the block is ready.
 
 Motion estimator
 ----------------
@@ -426,9 +446,9 @@ Sizes and margins
      - 11 cycles
      - 4 register stages
    * - vertical blanking
-     - 8,398 clocks at most
+     - 8,520 clocks at most
      - 20,736 clocks
-     - 12,338 clocks
+     - 12,216 clocks
    * - block row
      - 82,944 clocks between block rows
      - 6,400 clocks at most

@@ -14,12 +14,14 @@ The testbench plays the DMA, so that frames follow each other as they do in the 
 * ``s_prevbin_`` sends the previous frame's ``m_bin_`` output.
 * Before the first frame after a reset, the previous frames are all zero and the shift is (0, 0).
 
-The model runs the same loop one frame at a time, so its results depend on the inputs only, never on gaps, stalls or latency. Where a result does depend on timing (an overrun, a write racing a start of frame), the case is built with a wide margin, and the expected file says which outcomes are allowed.
+A pixel-domain reset does not stop the DMA. A fetch that it has begun when the reset comes is finished, not repeated, and the block drops its beats. The reset then counts as a vote done with shift (0, 0) and zero previous frames, and each stream goes on with the frame that the raw source sends next. After a reset in the vertical blanking, ``s_coef_`` and ``s_prev_`` are still finishing their fetch when that frame opens, so they are filler in it and their next frame serves the frame after.
+
+The model runs the same loop one frame at a time, so its results depend on the inputs only, never on gaps, stalls or latency. Where a result does depend on timing (an overrun, a late ``s_prevbin_`` frame, a write racing a start of frame), the case is built with a wide margin, and the expected files say which outcomes are allowed.
 
 Case files
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` of text files that ``$readmemh`` and ``$fscanf`` read.
+Each run is a folder ``tests/cases/NAME/``, and the stimulus it names is a folder ``tests/cases/scene_K/``. The testbench reads them line by line.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,9 @@ Each case is a folder ``tests/cases/NAME/`` of text files that ``$readmemh`` and
    * - File
      - Lines
    * - ``run.txt``
-     - the case's settings and events, one per line, as a keyword and four decimal integers
+     - the run's settings and events, one per line, as a keyword and four decimal integers
+   * - ``scene.txt``
+     - the scene's storage, in the same form (optional)
    * - ``raw.hex``
      - one raw pixel a line (4 hex digits), every frame in order
    * - ``coef.hex``
@@ -37,12 +41,64 @@ Each case is a folder ``tests/cases/NAME/`` of text files that ``$readmemh`` and
    * - ``expect_frame.hex``
      - one line a frame, 20 hex digits: a compare mask [79:72], ``SHIFT`` [71:40], ``ERROR`` [39:32] read after the vote done, and the number of ``m_coef_`` beats with ``tkeep`` low [31:0]
 
-The CRC is the IEEE 802.3 CRC-32 (reflected, initial and final XOR 0xFFFFFFFF) over the bytes of each beat, least significant first: two bytes of ``tdata`` for ``m_pix_``, four of ``tdata`` and then one holding ``tkeep`` for ``m_coef_``, four of ``tdata`` for ``m_bin_``. The compare mask says what of the frame is checked: bit 0 ``m_pix_``, bit 1 ``m_coef_``, bit 2 ``m_bin_``, bit 3 ``SHIFT``, bit 4 ``ERROR``, bit 5 the ``tkeep`` count. A frame cut by a reset is not compared at all, but its beats are still counted.
+The CRC is the IEEE 802.3 CRC-32 (reflected, initial and final XOR 0xFFFFFFFF) over the bytes of each beat, least significant first: two bytes of ``tdata`` for ``m_pix_``, four of ``tdata`` and then one holding ``tkeep`` for ``m_coef_``, four of ``tdata`` for ``m_bin_``. The compare mask says what of the frame is checked: bit 0 ``m_pix_``, bit 1 ``m_coef_``, bit 2 ``m_bin_``, bit 3 ``SHIFT``, bit 4 ``ERROR``, bit 5 the ``tkeep`` count. A frame cut by a reset is not compared at all, but its beats are still counted. Where a run allows two outcomes, a second set of expected files (``expect_pix_alt.hex`` and so on) holds the other, and the run passes when it matches either set in whole.
 
-The keywords of ``run.txt`` are given with the cases in the model.
+A scene is stored narrower than the runs that use it. Without ``scene.txt``, its frames and its coefficient memory have the run's geometry. With ``tile WT``, every frame in ``raw.hex`` and the coefficient memory are WT pixels wide, and pixel (x, y) of a run is read at (x mod WT, y). Our scenes repeat every 128 pixels, so one coefficient tile serves every scene and the 1280-pixel workload is stored as 128-pixel frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scene.txt`` keyword
+     - Meaning
+   * - ``tile WT 0 0 0``
+     - frames and coefficients are stored WT pixels wide and repeated across the run's width
+   * - ``coef K 0 0 0``
+     - the coefficients are those of ``scene_K/coef.hex``, and this folder holds none
+
+The keywords of ``run.txt`` are below. Unused integers are zero, and frame 0 is the first frame that the raw source sends. Blank lines and lines that start with ``#`` are skipped. Any other line that is not a known keyword with exactly four decimal integers in range, or a setting given twice, stops the run with ``BENCH FAIL`` before the first clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``run.txt`` keyword
+     - Meaning
+   * - ``scene K 0 0 0``
+     - stimulus from ``tests/cases/scene_K/``
+   * - ``geometry W H 0 0``
+     - written to ``GEOMETRY``, with its parity, before frame 0
+   * - ``frames N 0 0 0``
+     - frames sent by the raw source
+   * - ``timing HB VB 0 0``
+     - the raw source idles HB clocks after each line and VB clocks after each frame's last line (the workload uses 16 and 20,736)
+   * - ``gaps MODE 0 0 0``
+     - 0 none, 1 one-cycle gaps inside even/odd pairs on every input, 2 random gaps on every input and random stalls on every output
+   * - ``stalls MODE 0 0 0``
+     - 0 none, 1 long stalls on each output in turn, 2 long starvation of each input in turn
+   * - ``write F ADDR DATA 0``
+     - APB write of DATA (32 bits) to byte offset ADDR after frame F - 1's vote done, before frame F's raw start of frame is offered
+   * - ``short S F Y LEN``
+     - stream S (0 raw, 1 coef, 2 prev, 3 prevbin) ends line Y (binned row for prevbin) of frame F with ``tlast`` after LEN beats and drops the rest of it
+   * - ``long S F Y EXTRA``
+     - stream S sends EXTRA more beats at the end of line Y of frame F, with ``tlast`` on the last of them
+   * - ``early S F POS 0``
+     - stream S sends only the first POS beats of frame F, then starts frame F + 1 with ``tuser``
+   * - ``starve_prevbin F ROW CLK 0``
+     - ``s_prevbin_`` holds CLK clocks before the first beat of binned row ROW of frame F
+   * - ``reset_pix F POS CLK 0``
+     - ``rst_pix_n`` is low for CLK clocks once the raw source has sent POS beats of frame F. With POS = W x H the reset comes in the blanking after frame F, once the DMA has begun the next frame on ``s_coef_``, ``s_prev_`` and ``s_prevbin_``
+   * - ``reset_apb F POS CLK 0``
+     - the same for ``rst_apb_n``
+   * - ``back_to_back F 0 0 0``
+     - frame F's raw start of frame is offered right after frame F - 1's last pixel, with no blanking
+   * - ``tau_race F VALUE 0 0``
+     - ``TAU`` is written with VALUE (and its parity) in the last few clocks before frame F's raw start of frame is offered, and either outcome is allowed for frame F
+
+``python3 model/cases.py`` writes the cases, and ``--check`` regenerates them into a scratch folder and compares. ``--mutants`` runs every case on a list of deliberate faults of the model (a rounding that goes down, a shift gate left out, ``HOLD`` ignored and so on) and shows which ones change each run's expected files. Each run names the faults that it must catch, so that a run which no longer checks its point fails the generator.
 
 Runs
 ----
+
+The workload takes three 1280 x 128 frames at the frame timing, and the other runs take three to five frames of 128 x 128 (192 x 128 for ``lms`` and ``overrun``, whose scenes pan across the whole frame). Frame 2 is the first that can update after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -50,23 +106,23 @@ Runs
    * - Run
      - Shows
    * - ``test=workload``
-     - 1280-pixel lines at the frame timing's blanking, sources and sinks never stalling, ``FIGURE pixels_per_clock``
+     - 1280-pixel lines at the frame timing's blanking, sources and sinks never stalling, updates in frame 2, ``FIGURE pixels_per_clock``
    * - ``test=gaps``
-     - one-cycle gaps inside even/odd pixel pairs on every input, and random gaps
+     - one-cycle gaps inside even/odd pixel pairs on every input while a frame updates
    * - ``test=stalls``
-     - long stalls on each output and starvation of each input
+     - long stalls on each output while a frame updates
    * - ``test=framing``
-     - a short line, an early start of frame and ``s_coef_`` out of step, each followed by a clean frame, and ``tkeep`` low on coefficients that never arrived
+     - short and long lines, early starts of frame and ``s_coef_`` out of step on every input while a frame updates, followed by a clean frame, ``tkeep`` low on coefficients that never arrived, and each input starved in turn
    * - ``test=overrun``
-     - ``s_prevbin_`` starved for more than 40 lines, a late last binned row, and a block row that starts just before its ring slot is reused
+     - ``s_prevbin_`` starved for more than 40 lines, a last binned row that comes after the vote done (its rest dropped without a framing error), and a block row that starts just before its ring slot is reused
    * - ``test=reset_pix``
-     - a pixel-domain reset in mid-traffic and in the vertical blanking after the DMA started its next fetches, an access in the first cycle after it, no update in the two frames after
+     - a pixel-domain reset in mid-traffic, whose dropped beats are no framing errors, and one in the vertical blanking after the DMA began its next fetches, an access in the first cycle after each, no update in the two frames after
    * - ``test=reset_apb``
-     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after
+     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after and updates again in the third
    * - ``test=blanking``
      - a start of frame right after the last pixel, a tau write just before a start of frame
    * - ``test=shift_change``
-     - a scene shift that changes between frames, no update in the frame after the change
+     - a scene shift that changes between frames, no update in the frame after the change, under random gaps and stalls
    * - ``test=registers``
      - register access and reset values, ``pslverr``, parity mismatch and ``HOLD``
    * - ``test=lms``

@@ -148,19 +148,27 @@ module nuc_apb_regs #(
 
     // PARAMETER REGISTERS
 
-    // Each parameter register is clocked through its own gate, enabled only
-    // by a write to it, so its flops need no enable multiplexers.
+    // Each parameter register is clocked through its own gate, enabled by a
+    // write to it, so its flops need no enable multiplexers. The gates are
+    // also open while the reset is held: a reset that is low from power-up
+    // has no falling edge, and only a clock then loads the reset values.
     wire geometry_clock;
     wire tau_clock;
     wire lms_clock;
     wire gates_clock;
     wire binning_clock;
 
-    nuc_clock_gate geometry_gate (.clock(clock), .enable(write && index == GEOMETRY_INDEX), .scan_en(scan_en), .gated_clock(geometry_clock));
-    nuc_clock_gate tau_gate      (.clock(clock), .enable(write && index == TAU_INDEX),      .scan_en(scan_en), .gated_clock(tau_clock));
-    nuc_clock_gate lms_gate      (.clock(clock), .enable(write && index == LMS_INDEX),      .scan_en(scan_en), .gated_clock(lms_clock));
-    nuc_clock_gate gates_gate    (.clock(clock), .enable(write && index == GATES_INDEX),    .scan_en(scan_en), .gated_clock(gates_clock));
-    nuc_clock_gate binning_gate  (.clock(clock), .enable(write && index == BINNING_INDEX),  .scan_en(scan_en), .gated_clock(binning_clock));
+    wire geometry_load = !reset_n || (write && index == GEOMETRY_INDEX);
+    wire tau_load      = !reset_n || (write && index == TAU_INDEX);
+    wire lms_load      = !reset_n || (write && index == LMS_INDEX);
+    wire gates_load    = !reset_n || (write && index == GATES_INDEX);
+    wire binning_load  = !reset_n || (write && index == BINNING_INDEX);
+
+    nuc_clock_gate geometry_gate (.clock(clock), .enable(geometry_load), .scan_en(scan_en), .gated_clock(geometry_clock));
+    nuc_clock_gate tau_gate      (.clock(clock), .enable(tau_load),      .scan_en(scan_en), .gated_clock(tau_clock));
+    nuc_clock_gate lms_gate      (.clock(clock), .enable(lms_load),      .scan_en(scan_en), .gated_clock(lms_clock));
+    nuc_clock_gate gates_gate    (.clock(clock), .enable(gates_load),    .scan_en(scan_en), .gated_clock(gates_clock));
+    nuc_clock_gate binning_gate  (.clock(clock), .enable(binning_load),  .scan_en(scan_en), .gated_clock(binning_clock));
 
     always_ff @(posedge geometry_clock or negedge reset_n) begin
         if (!reset_n) begin

@@ -66,7 +66,7 @@ module nuc_band #(
 
    tracker_t   tracker;
    phase_t     phase;
-   logic       opened;
+   logic       started;
    logic [5:0] words_per_row;
    logic [7:0] rows_per_frame;
    logic [6:0] row;
@@ -81,13 +81,17 @@ module nuc_band #(
 
    // The first band frame after a reset opens with the first raw start of
    // frame, once the geometry of the frames to come is in force.
-   assign open_frame = vote_done || (frame_start && !opened);
+   assign open_frame = vote_done || (frame_start && !started);
    assign last_word = word == words_per_row - 6'd1;
    assign last_row = {1'b0, row} == rows_per_frame - 8'd1;
    assign oldest_needed = {block_row, 3'b000} > 8'(RANGE) ? {block_row, 3'b000} - 8'(RANGE) : 8'd0;
    assign writable = {2'b00, row} < {1'b0, oldest_needed} + 9'd24;
 
    // BEAT DECISIONS
+   // Beats dropped before the first raw start of frame are not errors, since
+   // the DMA is expected to be in mid-frame after a reset. A beat without
+   // tuser in front of an open frame leaves that frame open, so that the next
+   // tuser still starts it and the band never falls a frame behind.
    logic position;
    logic error;
    logic row_end;
@@ -106,8 +110,7 @@ module nuc_band #(
                   position = phase == OPEN;
                end else begin
                   take = 1'b1;
-                  error = 1'b1;
-                  close_early = phase == OPEN;
+                  error = started;
                end
             end
             ALIGNED: begin
@@ -163,7 +166,7 @@ module nuc_band #(
       if (!reset_n) begin
          tracker <= WAITING;
          phase <= CLOSED;
-         opened <= 1'b0;
+         started <= 1'b0;
          words_per_row <= 6'd0;
          rows_per_frame <= 8'd0;
          row <= 7'd0;
@@ -173,24 +176,24 @@ module nuc_band #(
          prevbin_error_event <= 1'b0;
       end else begin
          prevbin_error_event <= error;
+         if (frame_start)
+            started <= 1'b1;
 
          if (open_frame) begin
-            opened <= 1'b1;
             words_per_row <= width[10:5];
             rows_per_frame <= height[10:3];
             row <= 7'd0;
             word <= 6'd0;
             slot_base <= 9'd0;
-            // a stream still dropping beats gives filler for the whole frame
-            if (tracker == DROPPING) begin
-               phase <= CLOSED;
-               band_rows <= 8'd255;
-            end else begin
-               phase <= OPEN;
-               band_rows <= 8'd0;
-            end
-            if (tracker == ALIGNED || tracker == SKIPPING)
-               tracker <= WAITING;
+            phase <= OPEN;
+            band_rows <= 8'd0;
+            // A frame still in progress is late, and the overrun bit reports
+            // it. Its remaining beats are dropped quietly up to the next
+            // tuser, which starts the frame that opens now, as it does for a
+            // tracker that is already dropping. A skip past the end of a long
+            // last row goes on as before.
+            if (tracker == ALIGNED || (tracker == SKIPPING && phase == ACTIVE))
+               tracker <= DROPPING;
          end else begin
             case (tracker)
                WAITING: begin
@@ -242,6 +245,14 @@ module nuc_band #(
          end
       end
    end
+
+   // ASSERTIONS
+   // Sampled on the falling edge: the first rising edge of a random start is
+   // when the synchronized reset falls, so no flop is judged before the reset
+   // has reached it.
+   aligned_in_frame: assert property (
+      @(negedge clock) disable iff (!reset_n)
+      tracker != ALIGNED || phase == ACTIVE);
 
 endmodule
 

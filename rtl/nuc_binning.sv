@@ -190,8 +190,11 @@ module nuc_binning (
    assign m_bin_tdata = buffer_data[31:0];
 
    // ASSERTIONS
+   // Sampled on the falling edge: the first rising edge of a random start is
+   // when the synchronized reset falls, so no flop is judged before the reset
+   // has reached it.
    buffer_never_full: assert property (
-      @(posedge clock) disable iff (!reset_n)
+      @(negedge clock) disable iff (!reset_n)
       !word_valid || buffer_ready);
 
 endmodule

@@ -366,8 +366,17 @@ module nuc_drift #(
   assign out_tag   = tag_stage[6];
 
   // ASSERTIONS
+  // The checks start after the first reset, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)
+      checks_armed <= 1'b0;
+    else
+      checks_armed <= 1'b1;
+
   commit_with_current_powers: assert property (
-    @(posedge clock)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !load_tau || load_reset || powers_ready);
 
 endmodule

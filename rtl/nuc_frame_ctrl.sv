@@ -165,6 +165,7 @@ module nuc_frame_ctrl (
 
   // TRACKERS
   logic start_allowed;
+  logic frame_seen;
   logic raw_start;
   logic raw_store;
   logic raw_store_ready;
@@ -195,6 +196,7 @@ module nuc_frame_ctrl (
     .in_ready        (raw_head_ready),
     .start_allowed   (start_allowed),
     .frame_open      (1'b0),
+    .frame_seen      (frame_seen),
     .start           (raw_start),
     .store_ready     (raw_store_ready),
     .store           (raw_store),
@@ -218,6 +220,7 @@ module nuc_frame_ctrl (
     .in_ready        (coef_head_ready),
     .start_allowed   (1'b0),
     .frame_open      (raw_start),
+    .frame_seen      (frame_seen),
     .start           (),
     .store_ready     (coef_write_ready),
     .store           (coef_write),
@@ -243,6 +246,7 @@ module nuc_frame_ctrl (
     .in_ready        (prev_head_ready),
     .start_allowed   (1'b0),
     .frame_open      (raw_start),
+    .frame_seen      (frame_seen),
     .start           (),
     .store_ready     (prev_store_ready),
     .store           (prev_store),
@@ -380,10 +384,27 @@ module nuc_frame_ctrl (
   logic       clean_newer;
   logic [7:0] voted_older;
   logic [7:0] voted_newer;
+  logic       prevbin_seen;
+  logic       prevbin_error;
   logic       any_error;
 
-  assign any_error = raw_error || coef_error || prev_error || prevbin_error_event
-                  || parameter_error || overrun_event;
+  // Beats dropped before the first raw start of frame after a reset are the
+  // tail of a frame cut by the reset and raise no framing error. The
+  // s_prevbin_ event comes a clock after its beat, so its mask is a clock late.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      frame_seen   <= 1'b0;
+      prevbin_seen <= 1'b0;
+    end else begin
+      if (raw_start)
+        frame_seen <= 1'b1;
+      prevbin_seen <= frame_seen;
+    end
+  end
+
+  assign prevbin_error = prevbin_error_event && prevbin_seen;
+  assign any_error     = raw_error || coef_error || prev_error || prevbin_error
+                      || parameter_error || overrun_event;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -485,11 +506,13 @@ module nuc_frame_ctrl (
   assign coef_ready = coef_available || coef_filler;
   assign pix_credit = !pix_outstanding[4];
 
-  // The coefficient stream restarts with no lead at each start of frame, and
-  // a write-back that takes its bank then stalls admission, which shifts the
-  // banks of the next write-backs onto the stream again. The first pixel
-  // therefore waits for a lead of four entries, or until the raw queue is
-  // nearly full.
+  // The coefficient stream restarts with no lead at each start of frame. A
+  // write-back holds its bank's port 0 ahead of the stream, so with no lead
+  // the stream falls behind at the first write-backs, and every stall of
+  // admission that follows moves later write-backs onto the stream's bank
+  // again. The first pixel therefore waits for a lead of four entries. It
+  // waits no longer once the stream is filler there, which also covers a
+  // stream that ends its frame early, or once the raw queue is nearly full.
   assign frame_begin = admit_x == 11'd0 && admit_y == 11'd0;
   assign lead_ready  = !frame_begin || coef_lead || coef_filler || raw_pending >= 4'd6;
 
@@ -522,6 +545,8 @@ module nuc_frame_ctrl (
   // PIPELINE CLOCK
   // nuc_drift and nuc_lms run while a pixel is in flight, until the edge
   // that clears the last valid flag, and while the powers follow a new tau.
+  // They also run while the reset is held, because a reset that is low from
+  // power-up has no falling edge and only a clock loads their reset values.
   logic [3:0] pixels_in_flight;
 
   always_ff @(posedge clock or negedge reset_n) begin
@@ -531,7 +556,7 @@ module nuc_frame_ctrl (
       pixels_in_flight <= pixels_in_flight + 4'(admit) - 4'(update_valid);
   end
 
-  assign pipeline_enable = admit || pixels_in_flight != 4'd0 || load_tau || !powers_ready;
+  assign pipeline_enable = !reset_n || admit || pixels_in_flight != 4'd0 || load_tau || !powers_ready;
 
   // m_pix_ entries held or in flight toward the buffer
   always_ff @(posedge clock or negedge reset_n) begin
@@ -621,7 +646,7 @@ module nuc_frame_ctrl (
   assign drift_tag         = {flags_read_data[flag_bit_stage[2]], inside_stage[2],
                               fillers_stage[2], previous_stage[2]};
 
-  // CYCLE 8
+  // CYCLE 6
   logic [10:0] corrected_x;
   logic [10:0] corrected_y;
   logic        corrected_line_end;
@@ -670,6 +695,7 @@ module nuc_frame_ctrl (
 
   // m_pix_ BUFFER
   logic [15:0] pix_word;
+  logic        pix_buffer_ready;
 
   nuc_axis_fifo #(
     .WIDTH (16),
@@ -679,7 +705,7 @@ module nuc_frame_ctrl (
     .reset_n   (reset_n),
     .in_data   ({corrected_first, corrected_line_end, corrected_pixel}),
     .in_valid  (corrected_valid),
-    .in_ready  (),
+    .in_ready  (pix_buffer_ready),
     .out_data  (pix_word),
     .out_valid (m_pix_tvalid),
     .out_ready (m_pix_tready),
@@ -702,7 +728,7 @@ module nuc_frame_ctrl (
       frame_count      <= '0;
       frame_active     <= 1'b0;
     end else begin
-      error_events     <= {overrun_event, parameter_error, prevbin_error_event,
+      error_events     <= {overrun_event, parameter_error, prevbin_error,
                            prev_error, coef_error, raw_error};
       status_vote_done <= vote_done;
       if (vote_done) begin
@@ -719,16 +745,33 @@ module nuc_frame_ctrl (
   end
 
   // ASSERTIONS
+  // In simulation the synchronized reset starts unknown, so the first edge
+  // of a random start comes before the reset has reached the flops. The
+  // checks are armed a clock after the reset ends, by a flop that only they
+  // read and whose declared start value only simulation uses.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b0;
+    else
+      checks_armed <= 1'b1;
+  end
+
   pixel_buffer_room: assert property (
-    @(posedge clock) disable iff (!reset_n)
-    pix_outstanding <= 5'd16);
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
+    pix_outstanding <= 5'd16 && (!corrected_valid || pix_buffer_ready));
+
+  pixels_in_flight_bound: assert property (
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
+    pixels_in_flight <= 4'd11);
 
   admission_inside_frame: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !admit || (admit_x < width && admit_y < height));
 
   start_after_whole_frame: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !raw_start || (!admit_open && raw_pending == 4'd0 && !raw_filler && !coef_filler && !prev_filler));
 
 endmodule

@@ -19,6 +19,7 @@ module nuc_stream_tracker #(
   // FRAME START
   input  wire         start_allowed,         // leader: start-of-frame checks passed
   input  wire         frame_open,            // follower: raw start of frame accepted
+  input  wire         frame_seen,            // a raw start of frame accepted since the reset
   output logic        start,
 
   // STORE
@@ -84,14 +85,17 @@ module nuc_stream_tracker #(
       WAITING, DROPPING: begin
         // A follower still dropping when its frame opens gives filler for
         // the whole frame, and a tuser found later waits for the next one.
+        // Its framing error is raised at the open, since a drop that began
+        // before the first start of frame after a reset raised none.
         if (state == DROPPING && FOLLOWER && opened) begin
           use_open         = 1'b1;
           set_filler_frame = 1'b1;
+          framing_error    = 1'b1;
         end
         if (in_valid && !in_user) begin
           in_ready = 1'b1;
           if (state == WAITING) begin
-            framing_error = 1'b1;
+            framing_error = frame_seen;
             state_next    = DROPPING;
           end
         end else if (state == DROPPING && FOLLOWER && opened) begin
@@ -165,8 +169,9 @@ module nuc_stream_tracker #(
   end
 
   // STATE
-  // After a reset a stream waits for a start of frame, so that the beats it
-  // drops before its first tuser count as framing errors.
+  // After a reset a stream waits for a start of frame. The beats it drops
+  // before the first raw start of frame are the tail of a frame cut by the
+  // reset, so they raise no framing error.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state     <= WAITING;
@@ -209,13 +214,30 @@ module nuc_stream_tracker #(
   end
 
   // ASSERTIONS
+  // In simulation the synchronized reset starts unknown, so the first edge
+  // of a random start comes before the reset has reached the flops. The
+  // checks are armed a clock after the reset ends, by a flop that only they
+  // read and whose declared start value only simulation uses.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b0;
+    else
+      checks_armed <= 1'b1;
+  end
+
   filler_taken_in_run: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !filler_taken || filler);
 
   opened_between_frames: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !(FOLLOWER && frame_open) || (!opened && state != ALIGNED && !filler));
+
+  quiet_until_first_frame: assert property (
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
+    !framing_error || frame_seen);
 
 endmodule
 

@@ -23,7 +23,7 @@ module nuc_tile_buffer (
   output logic [15:0] coef_offset,
   output logic [15:0] coef_gain,
 
-  // WRITE-BACK, FROM nuc_lms IN CYCLE 11
+  // WRITE-BACK, FROM nuc_lms IN CYCLE 10
   input  wire         update_valid,
   input  wire         update_write,
   input  wire  [15:0] update_offset,
@@ -84,7 +84,7 @@ module nuc_tile_buffer (
   logic [9:0] out_position;           // next m_coef_ token
 
   // WRITE-BACK
-  // The bank's write flops load at the edge that ends the cycle in which
+  // The bank's write flops load at edge 11, which ends the cycle in which
   // nuc_lms gives the word, with no stage between.
   logic        writeback_write;
   logic [31:0] writeback_data;
@@ -311,8 +311,8 @@ module nuc_tile_buffer (
 
   // ADMISSION CREDIT
   // A beat leaves the buffer five clocks after its write-back at the
-  // earliest, so with the write-back in cycle 12 a pixel holds its credit for
-  // 17 clocks, and 16 credits would keep admission below one pixel per
+  // earliest, so with the write-back at edge 11 a pixel holds its credit for
+  // 16 clocks, and 16 credits would keep admission below one pixel per
   // clock. The token queue takes the excess, so the credit counts both.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n)
@@ -324,6 +324,19 @@ module nuc_tile_buffer (
   assign coef_credit = coef_outstanding < 5'(COEF_INFLIGHT);
 
   // ASSERTIONS
+  // In simulation the synchronized reset starts unknown, so the first edge
+  // of a random start comes before the reset has reached the flops. The
+  // checks are armed a clock after the reset ends, by a flop that only they
+  // read and whose declared start value only simulation uses.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n)
+      checks_armed <= 1'b0;
+    else
+      checks_armed <= 1'b1;
+  end
+
   // Shadow of each entry's step in the ring, for the assertions only:
   // 0 free, 1 written by s_coef_, 2 read by the pipeline, 3 written back.
   logic [511:0] entry_written;
@@ -379,45 +392,50 @@ module nuc_tile_buffer (
 
   // Entry states: written (1, 0), read (1, 1), written back (0, 1), free (0, 0)
   ring_write_after_readout: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !coef_write || (!entry_written[write_entry] && !entry_read[write_entry]));
 
   ring_read_after_write: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !pipe_read || (entry_written[admit_entry] && !entry_read[admit_entry]));
 
   ring_writeback_after_read: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !(update_valid && update_keep)
     || (entry_written[update_entry] && entry_read[update_entry]));
 
   ring_readout_after_writeback: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !out_read || (!entry_written[out_entry] && entry_read[out_entry]));
 
   writeback_within_15: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !(update_valid && update_keep) || recent_match != 15'd0);
 
   writeback_only_real: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !writeback_write || update_keep);
 
+  writeback_before_stream: assert property (
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
+    !(coef_write && writeback_write && writeback_bank == write_position[0]));
+
   no_read_write_collision: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !(ref_even_write_request && ref_even_read_request && ref_even_write_address == ref_even_read_address)
     && !(ref_odd_write_request && ref_odd_read_request && ref_odd_write_address == ref_odd_read_address)
     && !(fac0_write_request && fac0_read_request && fac0_write_address == fac0_read_address)
     && !(fac1_write_request && fac1_read_request && fac1_write_address == fac1_read_address));
 
   token_queue_bound: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     tokens_held <= 10'(TOKENS) && write_lead <= 10'd512
+    && coef_outstanding <= 5'(COEF_INFLIGHT) && out_queued <= 5'(COEF_BUFFER)
     && write_lead == write_position - out_position
     && coef_ahead == write_position - admit_position);
 
   coef_buffer_room: assert property (
-    @(posedge clock) disable iff (!reset_n)
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
     !out_valid_stage[2] || coef_buffer_ready);
 
 endmodule

@@ -224,9 +224,11 @@ module nuc_vote #(
 
    // ASSERTIONS
    // A block row takes far longer than a turn of the ring, so a commit never
-   // meets another commit or the read-out.
+   // meets another commit or the read-out. The check samples on the falling
+   // edge: the first rising edge of a random start is when the synchronized
+   // reset falls, so no flop is judged before the reset has reached it.
    commit_when_idle: assert property (
-      @(posedge clock) disable iff (!reset_n)
+      @(negedge clock) disable iff (!reset_n)
       !row_commit || state == IDLE);
 
 endmodule
