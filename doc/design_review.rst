@@ -1,7 +1,7 @@
 Transom-NUC design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second reading later added DR-12 to DR-15. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. The results of those tests are in the README and in runs/.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second reading later added DR-12 to DR-15, and DR-16 was found while the trackers were built. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. The results of those tests are in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -87,3 +87,8 @@ The plan was reviewed before design work by reading it against the requirements,
      - serious
      - A block row that has not finished when the first word of binned row 8k + 12 is written is abandoned as an overrun, whether or not it started.
      - ``test=overrun``
+   * - DR-16
+     - A stray ``s_coef_`` or ``s_prev_`` beat without ``tuser`` arrives between frames, and that stream's next start of frame comes only after the raw one has been accepted. The stream is filler for that frame and its start of frame is kept for the next, so from then on it runs one frame behind the pixels for as long as the DMA keeps the same timing.
+     - minor, open
+     - None in the block, which cannot tell a late start of frame from the next frame's. The framing error and its interrupt tell software to restart the streams. A DMA that fetches each frame's coefficients and previous pixels ahead of the raw start of frame, as ours does, never meets the case.
+     - not tested

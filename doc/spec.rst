@@ -327,7 +327,7 @@ Clocks, modes and scan
 
 There are no generated, divided or multiplexed clocks. The two domains meet only in ``nuc_param_cdc`` and in the reset synchronizers. In ``test_mode`` the reset synchronizers are bypassed so that the reset ports drive the flops directly.
 
-Every flop is a scan flop except the 18 chip-select flops of the macros, whose D input holds them at deselect while ``scan_en`` is high, so that the macros stay idle during shift. Chains 0 to 6 hold ``clk_pix`` flops and chain 7 the ``clk_apb`` flops. They are stitched by location after global placement and balanced in length, and no chain ends on a synchronizer's first stage.
+Every flop is a scan flop except the 18 chip-select flops of the macros, whose D input holds them at deselect while ``scan_en`` is high, so that the macros stay idle during shift. Chains 0 to 6 hold ``clk_pix`` flops and chain 7 the ``clk_apb`` flops. They are stitched by location after global placement, and no chain ends on a synchronizer's first stage. The seven ``clk_pix`` chains are balanced within 10% of each other. Chain 7 holds only the APB domain's 432 flops, a third of the others' length, since no chain may cross a domain.
 
 Clock gates (``nuc_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp`` with its scan enable on ``scan_en``) sit at unit level: the SAD array and block buffer, the vote histogram, the binning accumulators, the pipeline while no pixel is in flight, and the register bank.
 
@@ -400,7 +400,7 @@ Memories
      - region flags (160 used)
      - LMS
 
-Port 0 of every macro only writes. Every macro stands behind ``nuc_sram_512x32`` or ``nuc_sram_256x32``, which drive every address, data and control pin straight from a flop and capture every read in flops next to the ``dout1`` pins with no logic between. A request presented to a wrapper in one cycle reaches the macro's pins in the next and its read data is in the capture flops at the end of the one after. A read and a write of the same word never reach a macro at the same edge. The macros' Liberty is typical only, so every figure that rests on their timing is an estimate.
+Port 0 of every macro only writes, so its ``web0`` pin is tied low and ``csb0`` alone selects a write. Every macro stands behind ``nuc_sram_512x32`` or ``nuc_sram_256x32``, which drive every address, data and control pin straight from a flop and capture every read in flops next to the ``dout1`` pins with no logic between. A request presented to a wrapper in one cycle reaches the macro's pins in the next and its read data is in the capture flops at the end of the one after. A read and a write of the same word never reach a macro at the same edge. The macros' Liberty is typical only, so every figure that rests on their timing is an estimate.
 
 Floorplan
 ---------
@@ -421,7 +421,7 @@ The core is (standard cells + macros) / 0.45 at the synthesized netlist, about 1
    * - ``band0``, ``band1``, ``ring``
      - a row from x 831, y 1,433, MX, read ports facing the SAD array below
    * - ``flags``, ``colsum``
-     - a column at x 2,520, y 518 to 1,373
+     - a column at x 2,520, y 518 to 1,373, ``flags`` below in MX with its read port toward the pipeline, ``colsum`` above in R0 with its read port toward the binning
    * - pipeline and LMS
      - east of the tile macros, at the mouth of the read channel
    * - SAD array, vote, binning

@@ -43,15 +43,17 @@ Each run is a folder ``tests/cases/NAME/``, and the stimulus it names is a folde
 
 The CRC is the IEEE 802.3 CRC-32 (reflected, initial and final XOR 0xFFFFFFFF) over the bytes of each beat, least significant first: two bytes of ``tdata`` for ``m_pix_``, four of ``tdata`` and then one holding ``tkeep`` for ``m_coef_``, four of ``tdata`` for ``m_bin_``. The compare mask says what of the frame is checked: bit 0 ``m_pix_``, bit 1 ``m_coef_``, bit 2 ``m_bin_``, bit 3 ``SHIFT``, bit 4 ``ERROR``, bit 5 the ``tkeep`` count. A frame cut by a reset is not compared at all, but its beats are still counted. Where a run allows two outcomes, a second set of expected files (``expect_pix_alt.hex`` and so on) holds the other, and the run passes when it matches either set in whole.
 
-A scene is stored narrower than the runs that use it. Without ``scene.txt``, its frames and its coefficient memory have the run's geometry. With ``tile WT``, every frame in ``raw.hex`` and the coefficient memory are WT pixels wide, and pixel (x, y) of a run is read at (x mod WT, y). Our scenes repeat every 128 pixels, so one coefficient tile serves every scene and the 1280-pixel workload is stored as 128-pixel frames.
+A scene is stored smaller than the runs that use it. Without ``scene.txt``, its frames and its coefficient memory have the run's geometry. With ``tile WT HT``, every frame in ``raw.hex`` and the coefficient memory are WT pixels wide and HT lines high (the run's height when HT is 0), and pixel (x, y) of a run is read at (x mod WT, y mod HT). Our scenes are stored as 128 x 128 tiles, so one coefficient tile serves every scene, the 1280-pixel workload is stored as 128-pixel frames and the 256-line run repeats its scene downwards.
+
+Each scene is exposed at its own temperature offset, and its runs write that value to ``TAU``. With the -32,768 of the register run, the Booth digits of tau, tau2 and tau3 then take each of their eight codes at least three times, and the factory terms at full scale in one pixel of 61 make a wrong digit show in ``m_pix_``.
 
 .. list-table::
    :header-rows: 1
 
    * - ``scene.txt`` keyword
      - Meaning
-   * - ``tile WT 0 0 0``
-     - frames and coefficients are stored WT pixels wide and repeated across the run's width
+   * - ``tile WT HT 0 0``
+     - frames and coefficients are stored as WT x HT tiles (HT 0 for the run's height) and repeated across and down the run's frame
    * - ``coef K 0 0 0``
      - the coefficients are those of ``scene_K/coef.hex``, and this folder holds none
 
@@ -87,7 +89,7 @@ The keywords of ``run.txt`` are below. Unused integers are zero, and frame 0 is 
    * - ``reset_pix F POS CLK 0``
      - ``rst_pix_n`` is low for CLK clocks once the raw source has sent POS beats of frame F. With POS = W x H the reset comes in the blanking after frame F, once the DMA has begun the next frame on ``s_coef_``, ``s_prev_`` and ``s_prevbin_``
    * - ``reset_apb F POS CLK 0``
-     - the same for ``rst_apb_n``
+     - the same for ``rst_apb_n``. With POS = 0 the reset comes before frame F's raw start of frame, which is offered eight clocks into it, so that the frame starts while the APB domain is in reset (CLK is then at least 24)
    * - ``back_to_back F 0 0 0``
      - frame F's raw start of frame is offered right after frame F - 1's last pixel, with no blanking
    * - ``tau_race F VALUE 0 0``
@@ -98,7 +100,7 @@ The keywords of ``run.txt`` are below. Unused integers are zero, and frame 0 is 
 Runs
 ----
 
-The workload takes three 1280 x 128 frames at the frame timing, and the other runs take three to five frames of 128 x 128 (192 x 128 for ``lms`` and ``overrun``, whose scenes pan across the whole frame). Frame 2 is the first that can update after a reset.
+The workload takes three 1280 x 128 frames at the frame timing, and the other runs take three to five frames of 128 x 128 (192 x 128 for ``lms`` and ``overrun``, whose scenes pan across the whole frame, and 128 x 256 for ``stalls``). Frame 2 is the first that can update after a reset.
 
 .. list-table::
    :header-rows: 1
@@ -106,19 +108,19 @@ The workload takes three 1280 x 128 frames at the frame timing, and the other ru
    * - Run
      - Shows
    * - ``test=workload``
-     - 1280-pixel lines at the frame timing's blanking, sources and sinks never stalling, updates in frame 2, ``FIGURE pixels_per_clock``
+     - 1280-pixel lines at the frame timing's blanking, sources and sinks never stalling, updates in frame 2, ``FIGURE pixels_per_clock``, and votes that every block column decides in frame 1 or frame 2
    * - ``test=gaps``
      - one-cycle gaps inside even/odd pixel pairs on every input while a frame updates
    * - ``test=stalls``
-     - long stalls on each output while a frame updates
+     - long stalls on each output while a frame updates, in frames of 256 lines whose ``s_prevbin_`` frame runs ahead until the band holds it back
    * - ``test=framing``
      - short and long lines, early starts of frame and ``s_coef_`` out of step on every input while a frame updates, followed by a clean frame, ``tkeep`` low on coefficients that never arrived, and each input starved in turn
    * - ``test=overrun``
-     - ``s_prevbin_`` starved for more than 40 lines, a last binned row that comes after the vote done (its rest dropped without a framing error), and a block row that starts just before its ring slot is reused
+     - ``s_prevbin_`` starved for more than 40 lines, a last binned row that comes after the vote done (its rest dropped without a framing error), a block row that starts just before its ring slot is reused, and long last lines on ``s_raw_``, ``s_coef_`` and ``s_prev_`` followed by a clean frame
    * - ``test=reset_pix``
      - a pixel-domain reset in mid-traffic, whose dropped beats are no framing errors, and one in the vertical blanking after the DMA began its next fetches, an access in the first cycle after each, no update in the two frames after
    * - ``test=reset_apb``
-     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after and updates again in the third
+     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after and updates again in the third, which starts inside a second APB reset on the set staged before it
    * - ``test=blanking``
      - a start of frame right after the last pixel, a tau write just before a start of frame
    * - ``test=shift_change``
@@ -126,6 +128,28 @@ The workload takes three 1280 x 128 frames at the frame timing, and the other ru
    * - ``test=registers``
      - register access and reset values, ``pslverr``, parity mismatch and ``HOLD``
    * - ``test=lms``
-     - LMS convergence on synthetic fixed-pattern noise under motion
+     - LMS convergence on synthetic fixed-pattern noise under motion, and a last frame under ``HOLD`` with other ``GATES`` staged
    * - ``test=vote``
      - the vote on known shifts, including frame edges and ties
+
+Mutants that the ports cannot show
+----------------------------------
+
+The mutation check of the sign-off command inverts or sticks one bit of the RTL and runs the twelve runs on it. We answer each survivor with a run that fails on it where the specification fixes a behaviour that the mutant breaks. The survivors below change nothing that a zero-delay simulation can see at the ports, so we leave them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run sees it
+   * - clock of a SAD column's best-candidate gate inverted
+     - The register then loads on the falling edge, half a cycle early, with the same data and the same latched enable. Its next reader is the selection, which starts two cycles after the last compare of the block, and the register's own feedback is read at the next compare, so every reader sees the same value.
+   * - ``update.out_valid`` without reset
+     - The flop loads the zero of ``valid_9`` at the first clock of a pixel reset, which lasts at least the two clocks of its synchronizer. In that clock every reader is held in reset, and the write-back is gated by ``out_update``, which is reset.
+   * - ``motion.block[1]`` cleared while a block row waits
+     - The block counter is set to zero when the row starts, and in the waiting state it only drives the idle address pins of ``ring``, ``band0``, ``band1`` and ``flags``.
+   * - ``band1`` write mask flop bit 0 stuck at one
+     - The band masks are constant ones, so the flop holds one from the first clock.
+   * - ``s_coef_`` tracker filler ignored in the start of a frame
+     - A follower starts a frame only once its frame has opened, and a frame opens only with no filler left to consume (the RTL assertion ``opened_between_frames``), so the term is always one where it is read.
