@@ -305,7 +305,7 @@ Updates
 A refined word is updated in frame n + 1 only if all of these hold:
 
 * the update enable in force is set;
-* frames n - 1 and n were clean: no framing error, no parameter error and no overrun, and no reset of either domain since their start;
+* frames n - 1 and n were clean: no framing error, no parameter error and no overrun, and no reset of either domain since their start. A frame that opens while an APB-domain reset is still in progress keeps the update decision of its start of frame, because the pixel domain learns of the reset only when the crossing restarts, and is then marked unclean;
 * the global shifts voted in frames n - 1 and n are equal;
 * the displaced position lies inside the frame;
 * the gradient test passes and the pixel's 16 x 16 region was not flagged in frame n;

@@ -89,7 +89,7 @@ The keywords of ``run.txt`` are below. Unused integers are zero, and frame 0 is 
    * - ``reset_pix F POS CLK 0``
      - ``rst_pix_n`` is low for CLK clocks once the raw source has sent POS beats of frame F. With POS = W x H the reset comes in the blanking after frame F, once the DMA has begun the next frame on ``s_coef_``, ``s_prev_`` and ``s_prevbin_``
    * - ``reset_apb F POS CLK 0``
-     - the same for ``rst_apb_n``. With POS = 0 the reset comes before frame F's raw start of frame, which is offered eight clocks into it, so that the frame starts while the APB domain is in reset (CLK is then at least 24)
+     - the same for ``rst_apb_n``, which falls a nanosecond before a ``clk_apb`` edge. With POS = 0 the reset comes before frame F's raw start of frame, which is offered eight clocks into it, so that the frame starts while the APB domain is in reset (CLK is then at least 24)
    * - ``back_to_back F 0 0 0``
      - frame F's raw start of frame is offered right after frame F - 1's last pixel, with no blanking
    * - ``tau_race F VALUE 0 0``
@@ -120,7 +120,7 @@ The workload takes three 1280 x 128 frames at the frame timing, and the other ru
    * - ``test=reset_pix``
      - a pixel-domain reset in mid-traffic, whose dropped beats are no framing errors, and one in the vertical blanking after the DMA began its next fetches, an access in the first cycle after each, no update in the two frames after
    * - ``test=reset_apb``
-     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after and updates again in the third, which starts inside a second APB reset on the set staged before it
+     - an APB-domain reset in mid-traffic, an access in the first cycle after it, no update in the two frames after and updates again in the third, and a frame that starts inside a second APB reset on the set staged before it. The interface note leaves open whether that frame still updates on the history from before the reset, so the run allows both outcomes
    * - ``test=blanking``
      - a start of frame right after the last pixel, a tau write just before a start of frame
    * - ``test=shift_change``
@@ -135,7 +135,9 @@ The workload takes three 1280 x 128 frames at the frame timing, and the other ru
 Mutants that the ports cannot show
 ----------------------------------
 
-The mutation check of the sign-off command inverts or sticks one bit of the RTL and runs the twelve runs on it. We answer each survivor with a run that fails on it where the specification fixes a behaviour that the mutant breaks. The survivors below change nothing that a zero-delay simulation can see at the ports, so we leave them as they are.
+The mutation check of the sign-off command inverts or sticks one bit of the RTL and runs the twelve runs on it. We answer each survivor with a run that fails on it where the specification fixes a behaviour that the mutant breaks. An inverted send in the parameter crossing, for instance, reloads the held copy in every cycle, and the pixel domain takes a wrong copy only in the first clocks of an APB reset that falls just before a ``clk_apb`` edge. So ``reset_apb`` starts a frame inside such a reset, and that frame must run on the set staged before it.
+
+The survivors below change nothing that a zero-delay simulation can see at the ports, so we leave them as they are.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +146,11 @@ The mutation check of the sign-off command inverts or sticks one bit of the RTL 
    * - Mutant
      - Why no run sees it
    * - clock of a SAD column's best-candidate gate inverted
-     - The register then loads on the falling edge, half a cycle early, with the same data and the same latched enable. Its next reader is the selection, which starts two cycles after the last compare of the block, and the register's own feedback is read at the next compare, so every reader sees the same value.
+     - The register then loads on the falling edge, half a cycle early, with the same data and the same latched enable. The selection reads it no sooner than the cycle after the last compare of the block, and its own feedback is read at the next compare, so every reader sees the same value.
    * - ``update.out_valid`` without reset
-     - The flop loads the zero of ``valid_9`` at the first clock of a pixel reset, which lasts at least the two clocks of its synchronizer. In that clock every reader is held in reset, and the write-back is gated by ``out_update``, which is reset.
+     - The flop loads the zero of ``valid_9`` at the first clock of a pixel reset, which lasts at least the two clocks of its synchronizer. In that clock every reader is held in reset, except the token queue, whose entry the first pixel after the reset writes again before it is read, and the write-back is gated by ``out_update``, which is reset.
    * - ``motion.block[1]`` cleared while a block row waits
-     - The block counter is set to zero when the row starts, and in the waiting state it only drives the idle address pins of ``ring``, ``band0``, ``band1`` and ``flags``.
+     - The block counter is set to zero when the row starts, and in the waiting state it reaches only the idle address pins of ``ring``, ``band0``, ``band1`` and ``flags`` and logic whose results nothing takes until then.
    * - ``band1`` write mask flop bit 0 stuck at one
      - The band masks are constant ones, so the flop holds one from the first clock.
    * - ``s_coef_`` tracker filler ignored in the start of a frame

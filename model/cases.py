@@ -8,7 +8,7 @@ from pathlib import Path
 from closed_loop import ClosedLoop, RunSpec, write_expected
 from scenes import SCENE_TAU, SCENES, SHARED_COEFFICIENTS
 from timing import Timeline
-from transom_nuc import BINNING, CONTROL, GATES, LMS, TAU, ModelError, with_parity
+from transom_nuc import BINNING, CONTROL, GATES, LMS, TAU, Block, ModelError, with_parity
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -35,7 +35,10 @@ def write(frame, address, value):
     return ("write", frame, address, value, 0)
 
 
-BASE = [write(0, TAU, tau(SCENE_TAU))]
+def base(scene):
+    return [write(0, TAU, tau(SCENE_TAU[scene]))]
+
+
 SMALL_TIMING = (0, 1024)
 STALL_CLOCKS = 1000  # the bench's long stalls and starvations
 
@@ -45,6 +48,9 @@ STALL_CLOCKS = 1000  # the bench's long stalls and starvations
 # a check on its own records that keeps the point of the run from being lost when a scene changes.
 # The blanking run carries a second set of expected files (expect_*_alt.hex), and the bench passes a run that
 # matches either set in whole: the main set has TAU in force in frame 2, the other has it not yet in force.
+# The reset_apb run carries one too. Its frame 4 starts inside an APB reset, after the reset but before the
+# pixel domain can see it: the main set takes the history of before the reset for that frame's updates, the
+# other takes it cleared. Both run frame 4 on the set staged before the reset.
 def frames_with(records, attribute):
     return [r.index for r in records if getattr(r, attribute)]
 
@@ -54,15 +60,28 @@ def expect(condition, message):
         raise ModelError(message)
 
 
+def decisive_columns(record):
+    """Block columns whose vote for the global shift alone decides it: without it another shift wins."""
+    columns = set()
+    for (k, b), shift in record.block_shifts.items():
+        rest = [s for key, s in record.block_shifts.items() if key != (k, b)]
+        if shift == record.global_shift and Block().vote(rest)[0] != shift:
+            columns.add(b)
+    return columns
+
+
 def check_workload(records):
-    expect([r.global_shift for r in records] == [(0, 0), (0, 0), (2, 0)], "workload shifts")
+    expect([r.global_shift for r in records] == [(0, 0), (0, 0), (0, 1)], "workload shifts")
     expect(frames_with(records, "changed") == [2] and records[2].changed > 20000, "workload updates in frame 2")
     expect(records[2].updated < 1280 * 128 * 9 // 10, "workload: gates shut some pixels of frame 2")
+    expect(decisive_columns(records[1]) | decisive_columns(records[2]) == set(range(20)),
+           "workload: every block column decides the vote of frame 1 or frame 2")
 
 
 def check_update_in_frame_2(records):
+    pixels = records[2].parameters.width * records[2].parameters.height
     expect(frames_with(records, "changed") == [2], "updates in frame 2 only")
-    expect(records[2].updated < 128 * 128 * 9 // 10, "gates shut some pixels of frame 2")
+    expect(records[2].updated < pixels * 9 // 10, "gates shut some pixels of frame 2")
 
 
 def check_framing(records):
@@ -72,7 +91,8 @@ def check_framing(records):
 
 
 def check_overrun(records):
-    expect([r.error for r in records] == [0x20, 0, 0x20], "overrun bits")
+    expect([r.error for r in records] == [0x27, 0, 0x20], "overrun bits")
+    expect(records[1].keep_low == 0, "overrun: frame 1 takes its coefficients after a long last line")
     expect([r.votes for r in records] == [0, 6, 3], "overrun votes")
     expect(records[1].global_shift == (1, 0), "overrun: frame 1 votes the pan")
 
@@ -86,7 +106,9 @@ def check_reset_pix(records):
 
 
 def check_reset_apb(records):
-    expect(frames_with(records, "changed") == [3], "reset_apb: updates resume in frame 3")
+    expect(frames_with(records, "changed") == [3, 4], "reset_apb: updates resume in frame 3")
+    expect(records[4].parameters == records[3].parameters and records[4].parameters.tau == SCENE_TAU[1],
+           "reset_apb: frame 4 starts inside an APB reset on the set staged before it")
 
 
 def check_shift_change(records):
@@ -97,13 +119,14 @@ def check_shift_change(records):
 def check_registers(records):
     expect(frames_with(records, "changed") == [2], "registers: updates in frame 2")
     held, landed = records[1].parameters, records[2].parameters
-    expect(held.tau == SCENE_TAU and held.binning_shift == 12, "registers: frame 1 runs on the held set")
+    expect(held.tau == SCENE_TAU[1] and held.binning_shift == 12, "registers: frame 1 runs on the held set")
     expect(landed.tau == -32768 and landed.tau2 == 32767 and landed.binning_shift == 10,
            "registers: the group lands in frame 2")
 
 
 def check_lms(records):
     expect(frames_with(records, "changed") == [3, 4], "lms: updates in frames 3 and 4")
+    expect(records[4].parameters == records[3].parameters, "lms: frame 4 runs on the held set")
     expect(records[4].residual_rms < records[3].residual_rms - 5, "lms: the residual falls")
 
 
@@ -116,23 +139,24 @@ def check_vote(records):
 
 
 RUNS = [
-    dict(name="workload", scene=0, width=1280, frames=3, timing=(16, 20736), events=BASE,
-         points=["round_down", "gradient_ignored", "flags_ignored"],
+    dict(name="workload", scene=4, width=1280, frames=3, timing=(16, 20736), events=base(4),
+         points=["round_down", "gradient_ignored", "flags_ignored", "west_vote_zero"],
          check=check_workload,
-         summary="1280-pixel lines at the frame timing; one quadrant of each period moves in frame 1; frame 2 "
-                 "updates and pans by (2, 0)"),
+         summary="1280-pixel lines at the frame timing; the west half of each period moves in frame 1, which "
+                 "votes (0, 0) on a tie; frame 2 updates, and every quadrant moves by its own shift"),
     dict(name="gaps", scene=1, frames=3, timing=SMALL_TIMING, modes=[("gaps", 1)],
-         events=BASE + [write(0, LMS, lms(2, 18))],
+         events=base(1) + [write(0, LMS, lms(2, 18))],
          points=["round_down", "gradient_ignored", "flags_ignored"],
          check=check_update_in_frame_2,
          summary="one-cycle gaps inside pixel pairs on every input while frame 2 updates"),
-    dict(name="stalls", scene=1, frames=3, timing=SMALL_TIMING, modes=[("stalls", 1)],
-         events=BASE + [write(0, LMS, lms(3, 18))],
-         points=["round_down", "gradient_ignored"],
+    dict(name="stalls", scene=1, height=256, frames=3, timing=SMALL_TIMING, modes=[("stalls", 1)],
+         events=base(1) + [write(0, LMS, lms(3, 18))],
+         points=["round_down", "gradient_ignored", "band_frees_early"],
          check=check_update_in_frame_2,
-         summary="long stalls on each output while frame 2 updates"),
+         summary="long stalls on each output while frame 2 updates; frames of 256 lines, whose s_prevbin_ frame "
+                 "runs ahead until the band holds it back"),
     dict(name="framing", scene=1, frames=4, timing=SMALL_TIMING, modes=[("stalls", 2)],
-         events=BASE + [
+         events=base(1) + [
              ("short", 0, 2, 20, 50),
              ("short", 1, 2, 40, 70),
              ("long", 2, 2, 60, 5),
@@ -147,31 +171,35 @@ RUNS = [
          summary="frame 2 updates with short raw, s_coef_ and s_prevbin_ lines, a long s_prev_ line and early "
                  "starts of frame on s_coef_, s_prev_ and s_raw_; starved inputs; frame 3 is clean"),
     dict(name="overrun", scene=2, width=192, frames=3, timing=SMALL_TIMING,
-         events=BASE + [
+         events=base(2) + [
              ("starve_prevbin", 0, 11, 40000, 0),
              ("back_to_back", 2, 0, 0, 0),
              ("starve_prevbin", 2, 11, 19725, 0),
+             ("long", 0, 0, 127, 3),
+             ("long", 1, 0, 127, 4),
+             ("long", 2, 0, 127, 5),
          ],
-         points=["abandoned_rows_vote", "late_prevbin_error", "late_prevbin_filler"],
+         points=["abandoned_rows_vote", "late_prevbin_error", "late_prevbin_filler", "long_last_line_aligned"],
          check=check_overrun,
          summary="frame 0: s_prevbin_ starved for 208 lines, so both block rows are abandoned and its last rows "
-                 "come after the vote done; frame 1 is clean; frame 2: block row 0 starts just before its ring "
-                 "slot is reused"),
+                 "come after the vote done, and long last lines on s_raw_, s_coef_ and s_prev_; frame 1 is "
+                 "clean; frame 2: block row 0 starts just before its ring slot is reused"),
     dict(name="reset_pix", scene=1, frames=5, timing=SMALL_TIMING,
-         events=BASE + [
+         events=base(1) + [
              ("reset_pix", 2, 100 * 128, 20, 0),
              ("reset_pix", 3, 128 * 128, 20, 0),
          ],
          points=["history_kept_on_pixel_reset", "reset_drops_are_errors", "no_error_dropping_at_open"],
          check=check_reset_pix,
          summary="pixel resets in frame 2 and in the blanking after frame 3, once the DMA has begun frame 4"),
-    dict(name="reset_apb", scene=1, frames=4, timing=SMALL_TIMING,
-         events=BASE + [("reset_apb", 0, 6000, 20, 0)],
-         points=["apb_reset_ignored"],
+    dict(name="reset_apb", scene=1, frames=5, timing=SMALL_TIMING, alternative="apb_start",
+         events=base(1) + [("reset_apb", 0, 6000, 20, 0), ("reset_apb", 4, 0, 40, 0)],
+         points=["apb_reset_ignored", "apb_reset_restages"],
          check=check_reset_apb,
-         summary="APB reset in frame 0: frames 1 and 2 make no update, frame 3 does"),
+         summary="APB reset in frame 0: frames 1 and 2 make no update, frame 3 does; frame 4 starts inside a "
+                 "second APB reset"),
     dict(name="blanking", scene=1, frames=3, timing=SMALL_TIMING, alternative="race",
-         events=BASE + [
+         events=base(1) + [
              ("back_to_back", 1, 0, 0, 0),
              ("tau_race", 2, -20000 & 0xFFFF, 0, 0),
          ],
@@ -179,12 +207,12 @@ RUNS = [
          check=check_update_in_frame_2,
          summary="frame 1 starts right after the last pixel, TAU races the start of frame 2"),
     dict(name="shift_change", scene=0, frames=4, timing=SMALL_TIMING, modes=[("gaps", 2)],
-         events=BASE,
+         events=base(0),
          points=["no_shift_gate"],
          check=check_shift_change,
          summary="a pan of (2, 0) in frame 2 only while one quadrant keeps moving: no update in frame 3"),
     dict(name="registers", scene=1, frames=3, timing=SMALL_TIMING,
-         events=BASE + [
+         events=base(1) + [
              write(0, GATES, gates(200, 40, reserved=0x4400_4000)),
              write(1, CONTROL, 1),
              write(1, TAU, tau(-32768)),
@@ -198,11 +226,12 @@ RUNS = [
          summary="reserved bits in GATES; a group of writes under HOLD in frame 1 lands in frame 2: tau -32768, "
                  "binning shift 10"),
     dict(name="lms", scene=2, width=192, frames=5, timing=SMALL_TIMING,
-         events=BASE + [write(0, LMS, lms(2, 18))],
-         points=["round_down", "no_shift_gate", "outside_not_flagged"],
+         events=base(2) + [write(0, LMS, lms(2, 18)), write(4, CONTROL, 1), write(4, GATES, gates(40, 20))],
+         points=["round_down", "no_shift_gate", "outside_not_flagged", "gates_unheld"],
          check=check_lms,
-         summary="offset and gain converge under a pan of one binned pixel a frame"),
-    dict(name="vote", scene=3, frames=3, timing=SMALL_TIMING, events=BASE,
+         summary="offset and gain converge under a pan of one binned pixel a frame; frame 4 runs under HOLD "
+                 "with other GATES staged"),
+    dict(name="vote", scene=3, frames=3, timing=SMALL_TIMING, events=base(3),
          points=["tie_dx_first", "tie_magnitude", "edge_all_candidates"],
          check=check_vote,
          summary="each quadrant moves by its own shift: a four-way tie, corner blocks, shifts out of reach"),
@@ -216,7 +245,7 @@ def scene_of(index):
 
 
 def geometry_of(run):
-    return run.get("width", 128), 128
+    return run.get("width", 128), run.get("height", 128)
 
 
 def spec_of(run):
@@ -243,6 +272,8 @@ def spec_of(run):
 #   block row k starts when binned rows 8k to 8k + 7 are in the ring, the band holds previous rows up to
 #   8k + 7 + R and block row k - 1 is done; it is abandoned at the first word of binned row 8k + 12, the last
 #   one 8,192 clocks after the frame's last pixel;
+#   binned row j of s_prevbin_, from row 24 on, is written into the band once the block rows that need row
+#   j - 24 have finished (block row (j - 24 + R) / 8 and those before it), and s_prevbin_ waits until then;
 #   the vote is done 165 to 282 clocks after the last block row (flag fill, the row's votes, read-out);
 #   a start of frame waiting for the vote is taken 4 to 16 clocks after it.
 # From the bench:
@@ -252,7 +283,7 @@ def spec_of(run):
 #   s_prevbin_ at one word a clock, each word in the band 2 to 8 clocks later; a pixel is admitted 2 to 10
 #   clocks after its s_prev_ beat is offered.
 # Frame 2 of the overrun run has the narrow margin, since "just before" leaves little room. Its block row 0
-# starts before its ring slot is reused and cannot finish within the 216 clocks of three blocks, with 158
+# starts before its ring slot is reused and cannot finish within the 216 clocks of three blocks, with 164
 # clocks to spare. A later start gives the same result. The report below gives every margin under 4,000
 # clocks.
 
@@ -272,7 +303,8 @@ def timeline_of(run):
 
 def simulate(run, faults=(), alternative=False):
     spec = spec_of(run)
-    loop = ClosedLoop(spec, faults, race_late=alternative and run.get("alternative") == "race")
+    loop = ClosedLoop(spec, faults, race_late=alternative and run.get("alternative") == "race",
+                      reset_before_start=alternative and run.get("alternative") == "apb_start")
     records = loop.run()
     if not faults and not alternative:
         run["check"](records)
@@ -289,7 +321,7 @@ def write_scene(folder, index, scene):
     with open(folder / "raw.hex", "w") as handle:
         for frame in scene.raw[:frames_needed(index)]:
             handle.writelines(f"{int(v):04x}\n" for v in frame.reshape(-1))
-    lines = [f"tile {scene.width} 0 0 0"]
+    lines = [f"tile {scene.width} {scene.height} 0 0"]
     if index in SHARED_COEFFICIENTS:
         owner = SHARED_COEFFICIENTS[index]
         if not (scene.coefficients == scene_of(owner).coefficients).all():
@@ -405,7 +437,8 @@ MUTANTS = ["round_down", "no_shift_gate", "history_kept_on_pixel_reset", "apb_re
            "framing_keeps_clean", "abandoned_rows_vote", "tie_dx_first", "tie_magnitude", "edge_all_candidates",
            "gradient_ignored", "flags_ignored", "inside_ignored", "outside_not_flagged", "tkeep_high_filler",
            "hold_ignored", "binning_unsaturated", "tau_unsaturated", "reset_drops_are_errors",
-           "no_error_dropping_at_open", "late_prevbin_error", "late_prevbin_filler"]
+           "no_error_dropping_at_open", "late_prevbin_error", "late_prevbin_filler", "west_vote_zero",
+           "band_frees_early", "gates_unheld", "long_last_line_aligned", "apb_reset_restages"]
 
 
 def lines_of(records):

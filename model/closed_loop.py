@@ -1,10 +1,11 @@
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
-from transom_nuc import (ERROR_PARAMETER, ERROR_PREVBIN, ERROR_RAW, GEOMETRY, RESET_VALUES, STREAM_ERROR, TAU, Block,
-                         ModelError, Segment, Tracker, geometry_value, shift_register, signed, with_parity)
+from transom_nuc import (ERROR_PARAMETER, ERROR_PREVBIN, ERROR_RAW, GEOMETRY, RESET_SET, RESET_VALUES, STREAM_ERROR,
+                         TAU, Block, ModelError, Segment, Tracker, geometry_value, shift_register, signed,
+                         with_parity)
 
 RAW, COEF, PREV, PREVBIN = range(4)
 STREAM_NAMES = ("s_raw_", "s_coef_", "s_prev_", "s_prevbin_")
@@ -13,25 +14,28 @@ COMPARE_ALL = 0x3F
 
 @dataclass
 class Scene:
-    """Frames narrower than a run are repeated across it: pixel (x, y) is read at (x mod width, y)."""
+    """Frames smaller than a run are repeated across and down it: pixel (x, y) is read at (x mod width,
+    y mod height)."""
     width: int
     height: int
     raw: list            # frames of (height, width) raw pixels
     coefficients: np.ndarray  # (width * height, 6): a1, a2, a3, g1, o, g
     truth: list = field(default_factory=list)  # frames of the scene in DN, for the convergence figures
 
-    def across(self, tile, width):
-        return np.tile(tile, (1, -(-width // self.width)))[:, :width]
+    def across(self, tile, width, height=None):
+        height = self.height if height is None else height
+        repeats = (-(-height // self.height), -(-width // self.width)) + (1,) * (tile.ndim - 2)
+        return np.tile(tile, repeats)[:height, :width]
 
-    def raw_frame(self, f, width):
-        return self.across(self.raw[f], width)
+    def raw_frame(self, f, width, height=None):
+        return self.across(self.raw[f], width, height)
 
-    def truth_frame(self, f, width):
-        return self.across(self.truth[f], width)
+    def truth_frame(self, f, width, height=None):
+        return self.across(self.truth[f], width, height)
 
-    def memory(self, width):
+    def memory(self, width, height=None):
         tile = self.coefficients.reshape(self.height, self.width, 6)
-        return np.tile(tile, (1, -(-width // self.width), 1))[:, :width].reshape(-1, 6)
+        return self.across(tile, width, height).reshape(-1, 6)
 
 
 @dataclass
@@ -145,10 +149,11 @@ def displaced(pixels, width, height, shift):
 class ClosedLoop:
     """The block with the DMA and the host of the verification plan around it, frame by frame."""
 
-    def __init__(self, spec, faults=(), race_late=False):
+    def __init__(self, spec, faults=(), race_late=False, reset_before_start=False):
         self.spec = spec
         self.faults = frozenset(faults)
         self.race_late = race_late
+        self.reset_before_start = reset_before_start
         self._index_events()
 
     def _index_events(self):
@@ -183,7 +188,7 @@ class ClosedLoop:
                       early=self.early.get((stream, job)),
                       placeholder=stream in (PREV, PREVBIN) and (stream, job - 1) in self.early)
         if stream == RAW:
-            lines = spec.scene.raw_frame(job, width).astype(np.int64)
+            lines = spec.scene.raw_frame(job, width, height).astype(np.int64)
         elif stream == COEF:
             lines = self.memory.reshape(height, width, 6)
         elif stream == PREV:
@@ -218,9 +223,10 @@ class ClosedLoop:
         registers = dict(RESET_VALUES)
         registers[GEOMETRY] = geometry_value(width, height)
         block = Block(faults)
-        trackers = [Tracker("s_raw_"), Tracker("s_coef_", 6), Tracker("s_prev_"), Tracker("s_prevbin_")]
+        trackers = [Tracker("s_raw_", 0, faults), Tracker("s_coef_", 6, faults), Tracker("s_prev_", 0, faults),
+                    Tracker("s_prevbin_", 0, faults)]
         self._reset_trackers(trackers)
-        self.memory = spec.scene.memory(width).astype(np.int64)
+        self.memory = spec.scene.memory(width, height).astype(np.int64)
         self.pixel_history = {}
         self.bin_history = {}
         self.shift_history = {}
@@ -258,6 +264,9 @@ class ClosedLoop:
                     trackers[stream].push([heads[stream, job + 1]])
 
             parameters, parameter_error = block.commit(registers)
+            if "apb_reset_restages" in faults and self.reset_apb.get(f) == 0:
+                # a start of frame inside an APB reset on the reset values the reset puts in the registers
+                parameters = replace(RESET_SET, width=parameters.width, height=parameters.height)
             if f in self.tau_race and self.race_late:
                 registers[TAU] = with_parity(self.tau_race[f] & 0xFFFF)
             w, h = parameters.width, parameters.height
@@ -308,6 +317,10 @@ class ClosedLoop:
             apb = f in self.reset_apb
             if apb and (errors or carried):
                 raise ModelError(f"frame {f}: errors before an APB reset would be lost by it")
+            if apb and self.reset_before_start and self.reset_apb[f] == 0:
+                # the other reading of a start of frame inside an APB reset: the reset clears the history first
+                block.reset_apb()
+                apb = False
             result = block.process(parameters, raw, raw_real, coefficients, coefficients_real, previous,
                                    previous_real, prevbin, prevbin_real, spec.overruns.get(f, ()), errors,
                                    apb_reset=apb)
@@ -382,7 +395,7 @@ class ClosedLoop:
             parameters=result.parameters,
         )
         if self.spec.scene.truth:
-            truth = self.spec.scene.truth_frame(f, w).reshape(-1).astype(np.float64)
+            truth = self.spec.scene.truth_frame(f, w, result.parameters.height).reshape(-1).astype(np.float64)
             record.residual_rms = float(np.sqrt(np.mean((result.pixels - truth) ** 2)))
         return record
 

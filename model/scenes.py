@@ -11,7 +11,9 @@ from transom_nuc import rnd, tau_powers
 
 TILE = 128
 HEIGHT = 128
-SCENE_TAU = 3277
+# Each scene is exposed at its own temperature offset, which its runs write to TAU. Together with the -32,768 of
+# the register run, the Booth digits of tau, tau2 and tau3 take each of their eight codes at least three times.
+SCENE_TAU = {0: 3277, 1: 3277, 2: -9543, 3: -8550, 4: 8937}
 
 
 def box(values, radius):
@@ -174,8 +176,8 @@ def quadrant_frames(rng, pans_by_quadrant, dark=None, decorate=None, radius=4):
     return frames
 
 
-def scene_of_truth(rng, truth):
-    return Scene(TILE, HEIGHT, expose(rng, truth, PATTERN, SCENE_TAU), PATTERN.coefficients(), truth)
+def scene_of_truth(rng, truth, tau):
+    return Scene(TILE, HEIGHT, expose(rng, truth, PATTERN, tau), PATTERN.coefficients(), truth)
 
 
 # SCENES
@@ -202,7 +204,22 @@ def moving_scene():
         (0, 1): [(0, 0), (-1, 0), (-1, 0), (-1, 0)],
         (1, 1): [(0, 0), (0, 0), (0, -2), (0, 0)],
     }
-    return scene_of_truth(rng, quadrant_frames(rng, pans, decorate=decorations, radius=6))
+    return scene_of_truth(rng, quadrant_frames(rng, pans, decorate=decorations, radius=6), SCENE_TAU[0])
+
+
+def deciding_scene():
+    """Frame 1: the west quadrants move by (1, 0) and the east ones hold still, so that (0, 0) wins a tie of
+    equal halves. Frame 2: each quadrant moves by its own shift, and (0, 1) of the north-west quadrant wins a
+    four-way tie on its magnitude. In a row of periods every block thus decides the vote in frame 1 or in
+    frame 2, so that no entry of the row's list of shifts can change unseen."""
+    rng = np.random.RandomState(1280)
+    pans = {
+        (0, 0): [(0, 0), (1, 0), (0, 1), (0, 0)],
+        (1, 0): [(0, 0), (1, 0), (2, 0), (0, 0)],
+        (0, 1): [(0, 0), (0, 0), (-2, 0), (0, 0)],
+        (1, 1): [(0, 0), (0, 0), (0, -2), (0, 0)],
+    }
+    return scene_of_truth(rng, quadrant_frames(rng, pans, decorate=decorations, radius=6), SCENE_TAU[4])
 
 
 def still_scene():
@@ -211,7 +228,7 @@ def still_scene():
     camera.flat(8, 72, 40, 20, 4800)
     camera.stripes(96, 8, 5400, 6200)
     camera.patch(rng, 20, 20, 40, 24, [(0, 0)] + [(-2, 0)] * 4)
-    return scene_of_truth(rng, camera.frames([(0, 0)] * 5))
+    return scene_of_truth(rng, camera.frames([(0, 0)] * 5), SCENE_TAU[1])
 
 
 def panning_scene():
@@ -221,7 +238,7 @@ def panning_scene():
     camera = Camera(rng)
     camera.flat(80, 16, 40, 40, 5600)
     camera.flat(16, 80, 48, 32, 4400)
-    return scene_of_truth(rng, camera.frames([(0, 0)] + [(1, 0)] * 4))
+    return scene_of_truth(rng, camera.frames([(0, 0)] + [(1, 0)] * 4), SCENE_TAU[2])
 
 
 def vote_scene():
@@ -234,7 +251,7 @@ def vote_scene():
         (1, 0): [(0, 0), (0, -2), (-2, 0)],
         (1, 1): [(0, 0), (-1, -1), (-1, 0)],
     }
-    return scene_of_truth(rng, quadrant_frames(rng, pans, dark={(0, 0): 24, (1, 0): 32}))
+    return scene_of_truth(rng, quadrant_frames(rng, pans, dark={(0, 0): 24, (1, 0): 32}), SCENE_TAU[3])
 
 
 SCENES = {
@@ -242,7 +259,8 @@ SCENES = {
     1: still_scene,
     2: panning_scene,
     3: vote_scene,
+    4: deciding_scene,
 }
 
 # scenes that take their coefficient tile from another scene's folder
-SHARED_COEFFICIENTS = {1: 0, 2: 0, 3: 0}
+SHARED_COEFFICIENTS = {1: 0, 2: 0, 3: 0, 4: 0}

@@ -11,6 +11,7 @@ START_CHECKS = (4, 16)
 DMA_REACTION = (40, 150)
 ADMISSION = (2, 10)
 LAST_ROW_DEADLINE = 8192
+BAND_SLOTS = 24
 
 
 @dataclass(frozen=True)
@@ -47,8 +48,6 @@ class RowOutcome:
 class Timeline:
     def __init__(self, width, height, line_blank, frame_blank, back_to_back=(), starves=None, line_factor=1,
                  band_slack=0):
-        if height // 8 > 24:
-            raise ValueError("the band would gate s_prevbin_, which this timeline leaves out")
         self.width = width
         self.height = height
         self.line = width * line_factor + line_blank
@@ -59,6 +58,7 @@ class Timeline:
         self.starves = starves or {}
         self.outcomes = []
         self.late = {}
+        self.bands = {}
         self.clocks = 0
 
     def run(self, frames):
@@ -83,12 +83,22 @@ class Timeline:
                 pixel0 = start.later(Span(*ADMISSION))
                 self.clocks += previous_vote.high + reaction.high + pixel0.high
                 band_start = Span(0, 0).later(band_end - reaction)
-            band = {}
+            # A binned row past the band's 24 slots waits until the block rows that need its slot's row
+            # have finished, and s_prevbin_ waits with it.
+            band = self.bands[n] = {}
+            finished = []
             clock = band_start
-            for j in range(binned_rows):
-                clock = clock + self.starves.get((n, j), 0)
-                band[j] = clock + words + BAND_WRITE + (0, self.band_slack) - pixel0
-                clock = clock + words
+
+            def band_row(j):
+                nonlocal clock
+                while len(band) <= j:
+                    i = len(band)
+                    clock = clock + self.starves.get((n, i), 0)
+                    if i >= BAND_SLOTS:
+                        clock = clock.later(finished[(i - BAND_SLOTS + SEARCH_RANGE) // 8] + pixel0)
+                    band[i] = clock + words + BAND_WRITE + (0, self.band_slack) - pixel0
+                    clock = clock + words
+                return band[j]
 
             def first_word(j):
                 return Span(0, 0) + (8 * j + 7) * self.line + 31 + FIRST_WORD_LATENCY
@@ -97,7 +107,7 @@ class Timeline:
             done = None
             for k in range(rows):
                 ring = first_word(8 * k + 7) + words
-                need = band[min(8 * k + 7 + SEARCH_RANGE, binned_rows - 1)]
+                need = band_row(min(8 * k + 7 + SEARCH_RANGE, binned_rows - 1))
                 ready = ring.later(need)
                 if done is not None:
                     ready = ready.later(done)
@@ -115,8 +125,9 @@ class Timeline:
                 self.outcomes.append(RowOutcome(n, k, abandoned, ready, finish, deadline, margin,
                                                 ready.high < deadline.low))
                 done = deadline if abandoned else finish
+                finished.append(done)
             vote = done + VOTE_TAIL
-            last_band = band[binned_rows - 1]
+            last_band = band_row(binned_rows - 1)
             if last_band.low > vote.high:
                 self.late[n] = last_band.low - vote.high
             elif last_band.high >= vote.low:

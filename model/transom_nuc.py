@@ -193,17 +193,20 @@ class Segment:
 
 
 class Tracker:
-    def __init__(self, name, components=0):
+    def __init__(self, name, components=0, faults=()):
         self.name = name
         self.components = components
+        self.faults = frozenset(faults)
         self.queue = deque()
         self.state = "waiting"
+        self.stale = False
         # beats dropped before the first raw start of frame after a reset are no framing errors
         self.excused = True
 
     def reset(self):
         self.queue.clear()
         self.state = "waiting"
+        self.stale = False
         self.excused = True
 
     def push(self, segments):
@@ -246,6 +249,10 @@ class Tracker:
         shape = (positions, self.components) if self.components else (positions,)
         values = np.zeros(shape, dtype=np.int64)
         real = np.zeros(positions, dtype=bool)
+        if self.stale:
+            # a tracker left aligned after a long last line takes the next start of frame as an early one
+            self.stale = False
+            return values, real, True
         error = self.settle()
         if self.state == "dropping":
             return values, real, error or error_at_open
@@ -282,6 +289,7 @@ class Tracker:
                 error = True
                 self.queue.popleft()
                 self.state = "aligned" if segment.last else "skipping"
+                self.stale = position == positions and "long_last_line_aligned" in self.faults
                 continue
             self.queue.popleft()
             if segment.last and take < room:
@@ -344,6 +352,8 @@ class Block:
     # commit at the raw start of frame
     def commit(self, registers):
         if registers[CONTROL] & 1 and "hold_ignored" not in self.faults:
+            if "gates_unheld" in self.faults:
+                return replace(self.in_force, gradient_threshold=registers[GATES] & 0x3FFF), False
             return self.in_force, False
         if staged_ok(registers) or "parity_ignored" in self.faults:
             self.in_force = ParameterSet.from_registers(registers)
@@ -478,10 +488,18 @@ class Block:
                 if k in abandoned and "abandoned_rows_vote" not in faults:
                     block_flags[k, b] = 0xFFFF
                     continue
-                block_shifts[k, b] = self.best_candidate(binned, reference, k, b)
-                block_flags[k, b] = self.region_flags(binned, reference, k, b, parameters.motion_threshold)
+                matched = reference
+                if "band_frees_early" in faults and k == 0 and len(reference) >= 28:
+                    # rows 24 to 27 of a source running ahead overwrite rows 0 to 3 before block row 0 is matched
+                    matched = reference.copy()
+                    matched[0:4] = reference[24:28]
+                block_shifts[k, b] = self.best_candidate(binned, matched, k, b)
+                block_flags[k, b] = self.region_flags(binned, matched, k, b, parameters.motion_threshold)
 
-        shift, vote_count = self.vote(block_shifts.values())
+        votes = dict(block_shifts)
+        if "west_vote_zero" in faults:
+            votes.update({(k, b): (0, 0) for k, b in votes if b == 0})
+        shift, vote_count = self.vote(votes.values())
 
         error_bits = window_errors
         if abandoned and "abandoned_rows_vote" not in faults:

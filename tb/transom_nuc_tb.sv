@@ -200,6 +200,7 @@ module transom_nuc_tb;
   string scene_dir;
   string coef_dir;
   int tile_width;
+  int tile_height;
   int keyword_count;
   string keyword_name[MAX_EVENTS];
   int keyword_line[MAX_EVENTS];
@@ -312,6 +313,9 @@ module transom_nuc_tb;
   int pix_reset_due;
   int pix_reset_left;
   int apb_reset_due;
+  int apb_low_clocks;
+  int apb_resets_begun;
+  int apb_resets_before[MAX_EVENTS];
   logic [31:0] shadow_control;
   logic [31:0] shadow_geometry;
   logic [31:0] shadow_tau;
@@ -497,6 +501,10 @@ module transom_nuc_tb;
     return tile_width > 0 ? tile_width : programmed_width[frame];
   endfunction
 
+  function automatic int stored_height(int frame);
+    return tile_height > 0 ? tile_height : programmed_height[frame];
+  endfunction
+
   function automatic int sink_width(int sink, int frame);
     return sink == BIN ? force_width[frame] / 32 : force_width[frame];
   endfunction
@@ -637,6 +645,7 @@ module transom_nuc_tb;
     bit seen_tile;
     bit seen_coef;
     tile_width = 0;
+    tile_height = 0;
     coef_dir = scene_dir;
     seen_tile = 0;
     seen_coef = 0;
@@ -644,14 +653,18 @@ module transom_nuc_tb;
       return;
     for (int i = 0; i < keyword_count; i++) begin
       int a = keyword_int(i, 0, path);
-      for (int field = 1; field < 4; field++)
+      int b = keyword_int(i, 1, path);
+      for (int field = keyword_name[i] == "tile" ? 2 : 1; field < 4; field++)
         if (keyword_value[i][field] != 0)
-          case_error($sformatf("%s line %0d: %s takes one integer and three zeros", path, keyword_line[i], keyword_name[i]));
+          case_error($sformatf("%s line %0d: %s takes %s", path, keyword_line[i], keyword_name[i],
+                               keyword_name[i] == "tile" ? "two integers and two zeros" : "one integer and three zeros"));
       case (keyword_name[i])
         "tile": begin
-          if (seen_tile || a < 1 || a > geometry_width)
-            case_error($sformatf("%s line %0d: tile %0d for frames %0d wide", path, keyword_line[i], a, geometry_width));
+          if (seen_tile || a < 1 || a > geometry_width || b < 0 || b > geometry_height)
+            case_error($sformatf("%s line %0d: tile %0d x %0d for frames %0d x %0d", path, keyword_line[i], a, b,
+                                 geometry_width, geometry_height));
           tile_width = a;
+          tile_height = b;
           seen_tile = 1;
         end
         "coef": begin
@@ -833,7 +846,7 @@ module transom_nuc_tb;
       force_width[f] = width;
       force_height[f] = height;
       raw_offset[f] = offset;
-      offset += longint'(stored_width(f)) * programmed_height[f];
+      offset += longint'(stored_width(f)) * stored_height(f);
       line_base[PIX][f] = lines[PIX];
       line_base[COEF_OUT][f] = lines[COEF_OUT];
       line_base[BIN][f] = lines[BIN];
@@ -858,6 +871,8 @@ module transom_nuc_tb;
         EV_RESET_PIX, EV_RESET_APB:
           if (event_b[i] < 0 || event_b[i] > programmed_width[event_a[i]] * programmed_height[event_a[i]] || event_c[i] < 1)
             case_error($sformatf("reset event %0d is out of the frame", i));
+          else if (event_kind[i] == EV_RESET_APB && event_b[i] == 0 && event_c[i] < 24)
+            case_error($sformatf("APB reset event %0d at a start of frame is shorter than 24 clocks", i));
         default: ;
       endcase
     end
@@ -871,8 +886,8 @@ module transom_nuc_tb;
         case_error("an alternative expected file does not match the frames in length");
     if (raw_count < offset)
       case_error($sformatf("%s/raw.hex holds %0d pixels, the frames need %0d", scene_dir, raw_count, offset));
-    if (tile_width > 0 && raw_count % (tile_width * geometry_height) != 0)
-      case_error($sformatf("%s/raw.hex does not hold whole frames of %0d x %0d", scene_dir, tile_width, geometry_height));
+    if (tile_width > 0 && raw_count % (tile_width * stored_height(0)) != 0)
+      case_error($sformatf("%s/raw.hex does not hold whole frames of %0d x %0d", scene_dir, tile_width, stored_height(0)));
     pixel_store = 0;
     for (int f = 0; f < case_frames; f++)
       if (force_width[f] * force_height[f] > pixel_store)
@@ -925,12 +940,13 @@ module transom_nuc_tb;
     // the DMA's memory holds the whole frame, repeating a tile across it
     coef_memory.delete();
     if (tile_width > 0) begin
-      if (count != tile_width * geometry_height)
+      int rows = tile_height > 0 ? tile_height : geometry_height;
+      if (count != tile_width * rows)
         case_error($sformatf("%s/coef.hex holds %0d entries, not one tile of %0d x %0d", coef_dir, count, tile_width,
-                             geometry_height));
+                             rows));
       for (int y = 0; y < geometry_height; y++)
         for (int x = 0; x < geometry_width; x++)
-          coef_memory.push_back(coef_file[y * tile_width + x % tile_width][95:0]);
+          coef_memory.push_back(coef_file[(y % rows) * tile_width + x % tile_width][95:0]);
     end else begin
       for (int i = 0; i < count; i++)
         coef_memory.push_back(coef_file[i][95:0]);
@@ -966,8 +982,8 @@ module transom_nuc_tb;
       return;
     plan_frames();
     if (!case_broken)
-      $display("case %s: scene %0d (tile %0d, coefficients from %s), %0d frames of %0d x %0d, blanking %0d and %0d, gaps %0d, stalls %0d, %0d events",
-               test_name, scene, tile_width, coef_dir, case_frames, geometry_width, geometry_height, line_blank, frame_blank, gaps_mode,
+      $display("case %s: scene %0d (tile %0d x %0d, coefficients from %s), %0d frames of %0d x %0d, blanking %0d and %0d, gaps %0d, stalls %0d, %0d events",
+               test_name, scene, tile_width, tile_height, coef_dir, case_frames, geometry_width, geometry_height, line_blank, frame_blank, gaps_mode,
                stalls_mode, event_count);
     if (!case_broken && any_alt)
       $display("alternative expected files present");
@@ -1042,9 +1058,28 @@ module transom_nuc_tb;
     end
   endfunction
 
+  // An APB reset at position 0 of a frame comes before its raw start of frame, which then waits until the reset
+  // has been low for a few clocks, so that the block takes it while the APB domain is still in reset.
+  function automatic bit raw_start_waits_for_apb(int k);
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == EV_RESET_APB && event_a[i] == k && event_b[i] == 0
+          && (!event_done[i] || apb_resets_begun == apb_resets_before[i] || (!rst_apb_n && apb_low_clocks < 8)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit apb_reset_at_start(int k);
+    for (int i = 0; i < event_count; i++)
+      if (event_kind[i] == EV_RESET_APB && event_a[i] == k && event_b[i] == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void source_start(int s);
     int k = source_next[s];
     if (k >= frames_total)
+      return;
+    if (s == RAW && raw_start_waits_for_apb(k))
       return;
     if (s == RAW && !source_skip_gate[s]) begin
       if (frame_needs_host[k] && !frame_back_to_back[k] && !host_ready[k]) begin
@@ -1058,6 +1093,12 @@ module transom_nuc_tb;
       return;
     if (s == RAW)
       raw_waiting_frame = -1;
+    if (s == RAW && apb_reset_at_start(k) && !source_skip_gate[s]) begin
+      if (rst_apb_n)
+        check_failed($sformatf("frame %0d was offered after its APB reset had ended", k));
+      else
+        $display("frame %0d offered at %0.1f ns, %0d clocks into an APB reset", k, $realtime, apb_low_clocks);
+    end
     source_skip_gate[s] = 0;
     source_active[s] = 1;
     source_discard[s] = 0;
@@ -1137,7 +1178,7 @@ module transom_nuc_tb;
     if (x < source_width[s] && !source_placeholder[s])
       case (s)
         RAW: begin
-          index = raw_offset[k] + longint'(y) * stored_width(k) + x % stored_width(k);
+          index = raw_offset[k] + longint'(y % stored_height(k)) * stored_width(k) + x % stored_width(k);
           if (!frame_extra[k] && index < raw_count)
             data = {80'b0, raw_file[index][15:0]};
         end
@@ -1468,10 +1509,12 @@ module transom_nuc_tb;
       end
       if (due) begin
         event_done[i] = 1;
-        if (event_kind[i] == EV_RESET_PIX)
+        if (event_kind[i] == EV_RESET_PIX) begin
           pix_reset_due = event_c[i];
-        else
+        end else begin
           apb_reset_due = event_c[i];
+          apb_resets_before[i] = apb_resets_begun;
+        end
       end
     end
   endfunction
@@ -1505,6 +1548,7 @@ module transom_nuc_tb;
       initial_reset = 0;
     end
     reset_low_last = in_reset;
+    apb_low_clocks = rst_apb_n ? 0 : apb_low_clocks + 1;
     if (pix_reset_left > 0) begin
       pix_reset_left--;
       if (pix_reset_left == 0)
@@ -1807,7 +1851,12 @@ module transom_nuc_tb;
     if (cycles < 2)
       cycles = 2;
     apb_reset_due = 0;
+    // The reset falls a nanosecond before a clk_apb edge, as close as an asynchronous reset comes to one. A
+    // parameter crossing that reloads its held copy in that edge would hand the reset values to the pixel domain.
+    @(posedge clk_apb);
+    #19.0;
     rst_apb_n = 1'b0;
+    apb_resets_begun++;
     $display("APB reset at %0.1f ns for %0d cycles", $realtime, cycles);
     @(negedge clk_apb);
     if (apb_pready !== 1'b0 || irq !== 1'b0)
@@ -2022,6 +2071,8 @@ module transom_nuc_tb;
     pix_reset_due = 0;
     pix_reset_left = 0;
     apb_reset_due = 0;
+    apb_low_clocks = 0;
+    apb_resets_begun = 0;
     shadow_control = 0;
     shadow_geometry = with_parity({5'b0, 11'(geometry_height), 5'b0, 11'(geometry_width)});
     shadow_tau = 0;

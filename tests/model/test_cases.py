@@ -10,6 +10,7 @@ except ImportError:
 
 import cases
 from closed_loop import displaced
+from transom_nuc import tau_powers
 
 
 def run_named(name):
@@ -61,12 +62,33 @@ def test_overrun_timing_has_margin():
     assert all(o.margin > 2000 for o in timeline.outcomes if o.frame == 1)
 
 
+def test_band_holds_rows_past_its_slots():
+    # in frames of 32 binned rows, row 24 takes the slot of row 0 once block row 0 has finished, and rows 27 and
+    # 28, which block row 2 needs, wait for block row 1
+    timeline = cases.timeline_of(run_named("stalls")[0])
+    finish = {(o.frame, o.row): o.finish for o in timeline.outcomes}
+    band = timeline.bands[1]
+    assert band[23].high < finish[1, 0].low and band[24].low > band[23].high + 5000
+    assert band[24].high > finish[1, 0].high and band[27].high > finish[1, 1].high
+    assert all(o.margin > 2000 and not o.abandoned for o in timeline.outcomes)
+
+
+def test_every_block_column_decides_a_workload_vote():
+    _, records = cases.simulate(run_named("workload")[0])
+    assert cases.decisive_columns(records[1]) == set(range(1, 20, 2))
+    assert cases.decisive_columns(records[2]) == set(range(0, 20, 2))
+
+
 def test_scenes_repeat_across_wider_frames():
     scene = cases.scene_of(2)
     wide = scene.raw_frame(1, 192)
     assert wide.shape == (128, 192) and (wide[:, 128:] == scene.raw[1][:, :64]).all()
     memory = scene.memory(1280).reshape(128, 1280, 6)
     assert (memory[:, 640:768] == scene.coefficients.reshape(128, 128, 6)).all()
+    tall = scene.raw_frame(1, 128, 256)
+    assert tall.shape == (256, 128) and (tall[128:] == scene.raw[1]).all()
+    memory = scene.memory(128, 256).reshape(256, 128, 6)
+    assert (memory[128:] == scene.coefficients.reshape(128, 128, 6)).all()
     # every scene but the one that holds the coefficient tile refers to it
     for index, owner in cases.SHARED_COEFFICIENTS.items():
         assert (cases.scene_of(index).coefficients == cases.scene_of(owner).coefficients).all()
@@ -76,10 +98,23 @@ def test_scene_files_hold_tiles():
     with tempfile.TemporaryDirectory() as scratch:
         folder = Path(scratch) / "cases"
         cases.generate(folder, runs=run_named("overrun"), quiet=True)
-        assert (folder / "scene_2" / "scene.txt").read_text() == "tile 128 0 0 0\ncoef 0 0 0 0\n"
+        assert (folder / "scene_2" / "scene.txt").read_text() == "tile 128 128 0 0\ncoef 0 0 0 0\n"
         assert not (folder / "scene_2" / "coef.hex").exists()
         assert len((folder / "scene_0" / "coef.hex").read_text().splitlines()) == 128 * 128
         assert len((folder / "scene_2" / "raw.hex").read_text().splitlines()) == 5 * 128 * 128
+
+
+def test_tau_values_take_every_booth_code():
+    # each code of a radix-4 Booth digit of tau, tau2 and tau3 is in force in some frame, three times at least
+    values = {int(cases.SCENE_TAU[run["scene"]]) for run in cases.RUNS} | {-32768}
+    counts = {}
+    for tau in values:
+        for power, value in enumerate((tau,) + tau_powers(tau)):
+            recoded = (value & 0xFFFF) << 1
+            for digit in range(8):
+                code = power, recoded >> (2 * digit) & 7
+                counts[code] = counts.get(code, 0) + 1
+    assert len(counts) == 24 and min(counts.values()) >= 3
 
 
 def test_every_point_is_a_listed_fault():

@@ -44,6 +44,16 @@ def test_long_line_drops_its_extra_beats():
     assert not error and values[0] == 100
 
 
+def test_long_last_line_ends_the_frame():
+    for faults, next_error in (((), False), (("long_last_line_aligned",), True)):
+        tracker = Tracker("s_coef_", faults=faults)
+        tracker.push(frame(0, long={LINES - 1: 3}) + frame(100) + frame(200))
+        values, real, error = tracker.run_frame(WIDTH * LINES, WIDTH)
+        assert error and real.all() and values[-1] == WIDTH * LINES - 1
+        values, real, error = tracker.run_frame(WIDTH * LINES, WIDTH)
+        assert error == next_error and real.all() != next_error
+
+
 def test_early_start_of_frame_is_kept():
     tracker = Tracker("s_raw_")
     tracker.push(frame(0, early=13) + frame(100))
