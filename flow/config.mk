@@ -36,12 +36,14 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = SAD_COLUMNS $(SAD_COLUMNS)
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/transom_nuc.sdc
 
-# Hierarchical synthesis keeps unit names on the cells. The platform's
-# full-adder map with ABC's delay script (ABC_AREA = 0 in this flow) met every
-# datapath stage after placement at half the cells of a run without ABC.
+# Hierarchical synthesis keeps unit names on the cells. ABC's delay script
+# (ABC_AREA = 0 in this flow) restructures the adders. The platform's adder map
+# is left out because it maps every carry chain to ripple half and full adders,
+# which missed the LMS stage by 6.5 ns after placement (runs/).
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0
+export ADDER_MAP_FILE =
 
 # FLOORPLAN
 export CORE_UTILIZATION = 45

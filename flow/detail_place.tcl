@@ -11,3 +11,6 @@ puts "Released $released held flops to the legalizer"
 
 # A tie cell abutting some cells breaks npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Buffers that repair added after global placement get their supplies here.
+global_connect
