@@ -1,6 +1,6 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
-SAD_COLUMNS ?= 11
+SAD_COLUMNS ?= 9
 DESIGN = transom_nuc
 BUILD = build/$(DESIGN)
 GRADE = build/grade

@@ -222,22 +222,22 @@ The set in force is taken at that moment. The vote is done when the last block r
      - 30
      - 30
    * - last block row, 20 blocks of at most 320 clocks
-     - 6,000
+     - 3,560
      - 8,192 (deadline)
    * - flag fill of an abandoned row
      - 0
      - 32
    * - last row's votes into the histogram, then read-out
-     - 246
+     - 166
      - 250
    * - start-of-frame checks
      - 4
      - 16
    * - total
-     - 6,280
+     - 3,760
      - 8,520
 
-The vertical blanking of the frame timing is 16 lines, or 20,736 clocks, so a start of frame is never held under the frame timing even with ``s_prevbin_`` missing its last row, with a margin of 12,216 clocks (9.4 lines). The usual figures are those of the built array at eleven columns and 1,280 pixels a line, where we measured 6,260 clocks from the last pixel to the vote done. The worst measured case, a last band row that arrives just in time for the row to finish inside the deadline, took 8,439 clocks. A start of frame that comes sooner is held until the block is ready.
+The vertical blanking of the frame timing is 16 lines, or 20,736 clocks, so a start of frame is never held under the frame timing even with ``s_prevbin_`` missing its last row, with a margin of 12,216 clocks (9.4 lines). The usual figures are those of the built array at nine columns and 1,280 pixels a line, where we measured 3,740 clocks from the last pixel to the vote done. The at-most column holds for any column count from seven to eleven. The worst measured case, a last band row that arrives just in time for the row to finish inside the deadline at eleven columns, took 8,439 clocks. A start of frame that comes sooner is held until the block is ready.
 
 Motion estimator
 ----------------

@@ -30,7 +30,7 @@ export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(GRAD
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(GRADE_SRAM_LIBS)
 
 # SYNTHESIS
-SAD_COLUMNS ?= 11
+SAD_COLUMNS ?= 9
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = SAD_COLUMNS $(SAD_COLUMNS)

@@ -3,7 +3,7 @@ from dataclasses import dataclass, replace
 
 import numpy as np
 
-SAD_COLUMNS = 11
+SAD_COLUMNS = 9
 SEARCH_RANGE = (SAD_COLUMNS - 1) // 2
 
 

@@ -2,7 +2,7 @@
 `default_nettype none
 
 module transom_nuc #(
-  parameter int SAD_COLUMNS = 11
+  parameter int SAD_COLUMNS = 9
 ) (
   input  wire         clk_pix,
   input  wire         rst_pix_n,

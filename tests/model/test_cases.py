@@ -10,7 +10,7 @@ except ImportError:
 
 import cases
 from closed_loop import displaced
-from transom_nuc import tau_powers
+from transom_nuc import SEARCH_RANGE, tau_powers
 
 
 def run_named(name):
@@ -63,13 +63,14 @@ def test_overrun_timing_has_margin():
 
 
 def test_band_holds_rows_past_its_slots():
-    # in frames of 32 binned rows, row 24 takes the slot of row 0 once block row 0 has finished, and rows 27 and
-    # 28, which block row 2 needs, wait for block row 1
+    # in frames of 32 binned rows, row 24 takes the slot of row 0 once block row 0 has finished, and row
+    # 32 - R, whose slot holds a row that block row 1 still reads, waits for block row 1
     timeline = cases.timeline_of(run_named("stalls")[0])
     finish = {(o.frame, o.row): o.finish for o in timeline.outcomes}
     band = timeline.bands[1]
+    held = 32 - SEARCH_RANGE
     assert band[23].high < finish[1, 0].low and band[24].low > band[23].high + 5000
-    assert band[24].high > finish[1, 0].high and band[27].high > finish[1, 1].high
+    assert band[24].high > finish[1, 0].high and band[held].high > finish[1, 1].high
     assert all(o.margin > 2000 and not o.abandoned for o in timeline.outcomes)
 
 
