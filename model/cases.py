@@ -8,7 +8,7 @@ from pathlib import Path
 from closed_loop import ClosedLoop, RunSpec, write_expected
 from scenes import SCENE_TAU, SCENES, SHARED_COEFFICIENTS
 from timing import Timeline
-from transom_nuc import BINNING, CONTROL, GATES, LMS, TAU, Block, ModelError, with_parity
+from transom_nuc import BINNING, CONTROL, GATES, LMS, SEARCH_RANGE, TAU, Block, ModelError, with_parity
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -71,11 +71,13 @@ def decisive_columns(record):
 
 
 def check_workload(records):
-    expect([r.global_shift for r in records] == [(0, 0), (0, 0), (0, 1)], "workload shifts")
+    expect([r.global_shift for r in records] == [(0, 0), (0, 0), (0, 2)], "workload shifts")
     expect(frames_with(records, "changed") == [2] and records[2].changed > 20000, "workload updates in frame 2")
     expect(records[2].updated < 1280 * 128 * 9 // 10, "workload: gates shut some pixels of frame 2")
     expect(decisive_columns(records[1]) | decisive_columns(records[2]) == set(range(20)),
            "workload: every block column decides the vote of frame 1 or frame 2")
+    expect(0 in decisive_columns(records[2]) and (records[2].global_shift[1] + SEARCH_RANGE) & 2,
+           "workload: the west block decides frame 2 on a shift with bit 1 of dy + R set")
 
 
 def check_update_in_frame_2(records):
@@ -140,10 +142,11 @@ def check_vote(records):
 
 RUNS = [
     dict(name="workload", scene=4, width=1280, frames=3, timing=(16, 20736), events=base(4),
-         points=["round_down", "gradient_ignored", "flags_ignored", "west_vote_zero"],
+         points=["round_down", "gradient_ignored", "flags_ignored", "west_vote_zero", "west_vote_dy_bit"],
          check=check_workload,
          summary="1280-pixel lines at the frame timing; the west half of each period moves in frame 1, which "
-                 "votes (0, 0) on a tie; frame 2 updates, and every quadrant moves by its own shift"),
+                 "votes (0, 0) on a tie; frame 2 updates, and every quadrant moves by its own shift, the north-west "
+                 "one by (0, 2)"),
     dict(name="gaps", scene=1, frames=3, timing=SMALL_TIMING, modes=[("gaps", 1)],
          events=base(1) + [write(0, LMS, lms(2, 18))],
          points=["round_down", "gradient_ignored", "flags_ignored"],
@@ -438,7 +441,7 @@ MUTANTS = ["round_down", "no_shift_gate", "history_kept_on_pixel_reset", "apb_re
            "gradient_ignored", "flags_ignored", "inside_ignored", "outside_not_flagged", "tkeep_high_filler",
            "hold_ignored", "binning_unsaturated", "tau_unsaturated", "reset_drops_are_errors",
            "no_error_dropping_at_open", "late_prevbin_error", "late_prevbin_filler", "west_vote_zero",
-           "band_frees_early", "gates_unheld", "long_last_line_aligned", "apb_reset_restages"]
+           "west_vote_dy_bit", "band_frees_early", "gates_unheld", "long_last_line_aligned", "apb_reset_restages"]
 
 
 def lines_of(records):

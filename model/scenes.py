@@ -209,15 +209,16 @@ def moving_scene():
 
 def deciding_scene():
     """Frame 1: the west quadrants move by (1, 0) and the east ones hold still, so that (0, 0) wins a tie of
-    equal halves. Frame 2: each quadrant moves by its own shift, and (0, 1) of the north-west quadrant wins a
+    equal halves. Frame 2: each quadrant moves by its own shift, and (0, 2) of the north-west quadrant wins a
     four-way tie on its magnitude. In a row of periods every block thus decides the vote in frame 1 or in
-    frame 2, so that no entry of the row's list of shifts can change unseen."""
+    frame 2, so that no entry of the row's list of shifts can change unseen. The winner of frame 2 is a
+    vertical shift of 2, so that bit 1 of dy + R is set at a search range of 4 as at 5."""
     rng = np.random.RandomState(1280)
     pans = {
-        (0, 0): [(0, 0), (1, 0), (0, 1), (0, 0)],
-        (1, 0): [(0, 0), (1, 0), (2, 0), (0, 0)],
-        (0, 1): [(0, 0), (0, 0), (-2, 0), (0, 0)],
-        (1, 1): [(0, 0), (0, 0), (0, -2), (0, 0)],
+        (0, 0): [(0, 0), (1, 0), (0, 2), (0, 0)],
+        (1, 0): [(0, 0), (1, 0), (3, 0), (0, 0)],
+        (0, 1): [(0, 0), (0, 0), (-3, 0), (0, 0)],
+        (1, 1): [(0, 0), (0, 0), (0, -3), (0, 0)],
     }
     return scene_of_truth(rng, quadrant_frames(rng, pans, decorate=decorations, radius=6), SCENE_TAU[4])
 

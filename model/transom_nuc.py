@@ -499,6 +499,10 @@ class Block:
         votes = dict(block_shifts)
         if "west_vote_zero" in faults:
             votes.update({(k, b): (0, 0) for k, b in votes if b == 0})
+        if "west_vote_dy_bit" in faults:
+            # bit 1 of the west block's dy + R cleared, as bit 5 of its encoded shift
+            votes.update({(k, b): (dx, ((dy + SEARCH_RANGE) & ~2) - SEARCH_RANGE)
+                          for (k, b), (dx, dy) in votes.items() if b == 0})
         shift, vote_count = self.vote(votes.values())
 
         error_bits = window_errors

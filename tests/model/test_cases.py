@@ -78,6 +78,11 @@ def test_every_block_column_decides_a_workload_vote():
     _, records = cases.simulate(run_named("workload")[0])
     assert cases.decisive_columns(records[1]) == set(range(1, 20, 2))
     assert cases.decisive_columns(records[2]) == set(range(0, 20, 2))
+    # the west block decides frame 2 on a shift with bit 1 of dy + R set, so that clearing it moves the vote
+    dx, dy = records[2].block_shifts[0, 0]
+    assert (dx, dy) == records[2].global_shift and (dy + SEARCH_RANGE) & 2
+    _, faulty = cases.simulate(run_named("workload")[0], faults=["west_vote_dy_bit"])
+    assert faulty[2].global_shift != records[2].global_shift
 
 
 def test_scenes_repeat_across_wider_frames():
