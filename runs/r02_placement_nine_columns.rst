@@ -33,3 +33,6 @@ Timing met with room, so the cell count and the routing load became the concern:
      - 0
 
 Not checked in this run: hold (no clock tree), congestion and routing, and the chains' scan-shift behaviour.
+
+.. image:: r02_placed.png
+   :width: 480

@@ -46,3 +46,6 @@ Placement widened these paths by 1.4 to 2.2 ns in this run, so the middle settin
 The placed check also failed its supply item: 208 buffers added by the repair after global placement had no supply connection until the flow's final report. The global-placement and detailed-placement hooks now run ``global_connect``.
 
 Not checked: hold, congestion and routing.
+
+.. image:: r03_placed.png
+   :width: 480

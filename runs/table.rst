@@ -1,0 +1,59 @@
+Run table
+=========
+
+Every run that decided something, newest last. Timing is the worst setup slack at ss_100C_1v60 in ``func`` mode with the grade's derates, ideal clocks and placed parasitics. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 12 9 10 8 8 8 13
+
+   * - Run
+     - Commit
+     - Settings
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Core (um)
+   * - r01
+     - 7890425 to 444bab6
+     - three synthesis settings, 7 to 11 columns
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r02
+     - 7890425, working copy
+     - no ABC, 9 columns
+     - detailed placement
+     - +1.22
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 3,059.9 x 1,909.4
+   * - r03
+     - 4ea97dd
+     - platform adder map, 11 columns
+     - detailed placement
+     - -6.46
+     - -248.02
+     - not run
+     - not run
+     - not run
+     - 3,054.4 x 1,906.7
+   * - r04
+     - 465d2b2
+     - ABC delay, no adder map, 9 columns
+     - detailed placement
+     - -0.31
+     - -1.12
+     - not run
+     - not run
+     - not run
+     - 3,043.8 x 1,901.3
