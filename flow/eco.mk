@@ -1,7 +1,5 @@
 # ECO ON THE ROUTED DATABASE
-# The round runs between detailed routing and the final stage, on request
-# (make eco, then make final). It is not yet part of make signoff: on r08 the
-# routed result lost the terminals of the clk_pix port net in extraction. The flow's
+# The round runs between detailed routing and the final stage. The flow's
 # finish step reads 5_route.odb, so the round keeps the routed database as
 # 5_route_pre_eco.odb and writes its result back under the routed name. A
 # checksum of that result tells a routed database from one that already
@@ -22,3 +20,5 @@ $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/inputs/eco
 	touch $@
 
 eco: $(BUILD)/5_eco.odb
+
+$(BUILD)/6_final.gds: $(BUILD)/5_eco.odb

@@ -129,9 +129,17 @@ foreach inst [$block getInsts] {
 puts "Held [llength $macro_nets] macro pin nets"
 
 # REPAIR
-# The margin covers the slew that the new nets lack until they are extracted
-# again, and the diodes that antenna repair may add to them.
+# Repair estimates each net that it changes from its global route, while the
+# others keep their extracted parasitics. With the extraction alone, new nets
+# had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
+# missed setup by 4.7 ns once routed.
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $extraction_dir/before_$corner.spef
+}
+
+# The margin covers the diodes that antenna repair may add to the new nets.
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 # A net that a tie cell holds constant is skipped by repair, but sign-off still
@@ -300,6 +308,21 @@ dict for {net flag} $touched {
 }
 puts "Edits touched [dict size $touched] nets, and $destroyed nets lost their wires"
 
+# CLOCK PORT NETS
+# Reading back a wire with a non-default rule that starts at a port pin, the
+# detailed router dropped its segment on the pin's layer and left clk_pix and
+# clk_apb unconnected (r08). These nets lose the rule and their wires here and
+# are routed afresh, so that the router reads only wires without a rule.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+    $net setNonDefaultRule NULL
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    puts "Port net [$net getName] routed again without its non-default rule"
+}
+
 global_route -end_incremental -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -358,7 +381,7 @@ route_detailed
 
 # Antenna rounds
 set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < 3} {
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
     route_detailed
     incr antenna_rounds
@@ -386,3 +409,46 @@ write_db $::env(RESULTS_DIR)/5_eco.tmp.odb
 # AFTER THE ROUND
 extract_corners $::env(RESULTS_DIR)/5_eco.tmp.odb after
 report_figures after
+
+# CONNECTIVITY
+# Every net of the extracted result must reach a driver and at least one load,
+# since a wire cut off from its pins still passes the router's own checks.
+proc open_nets {spef} {
+    set names [dict create]
+    set open {}
+    set net ""
+    set state map
+    set file [open $spef]
+    while {[gets $file line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set net [lindex $line 1]
+            set state net
+        } elseif {$state eq "map"} {
+            if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+                dict set names *$index $name
+            }
+        } elseif {$line eq "*CONN"} {
+            set state conn
+            set terminals 0
+            set drivers 0
+        } elseif {$state eq "conn" && [regexp {^\*([PI]) \S+ ([IOB])} $line -> kind direction]} {
+            incr terminals
+            if {($kind eq "P" && $direction eq "I") || ($kind eq "I" && $direction eq "O")} {
+                incr drivers
+            }
+        } elseif {$state eq "conn"} {
+            if {$terminals < 2 || $drivers != 1} {
+                lappend open [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
+            }
+            set state net
+        }
+    }
+    close $file
+    return $open
+}
+
+set open [open_nets $extraction_dir/after_slow.spef]
+if {[llength $open]} {
+    error "ECO result has [llength $open] nets without a driver or a load: [lrange $open 0 9]"
+}
+puts "Every extracted net reaches a driver and a load"
