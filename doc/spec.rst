@@ -345,12 +345,15 @@ Each clock's trunk, from its port down to the inputs of the clock gates and of t
 The flow builds the tree around the tree builder (``flow/clock_tree_pre.tcl`` and ``flow/clock_tree_post.tcl``).
 
 * The macro clock pins are taken off their net before the tree is built, since the tree builder would otherwise give the macros a tree of their own, clocked well before the registers.
-* Each macro port then gets leaves of its own. The macro pin and every flop on its inputs share one leaf. Ports that share an input flop share that leaf too. The flops that capture the port's reads get one leaf for every dozen. A buffer at the centre of the port's flops drives these leaves and hangs on the trunk net one level above the register leaves, so the port's leaves sit at the depth of the tree's own leaves.
+* The tree builder clusters the registers by 20 within 60 um and places a trunk buffer at least every 100 um. Without that spacing a trunk buffer drove up to 0.65 pF at 0.9 ns slew, and one trunk net fed twelve leaf buffers over 400 um in the sparse region above the left macros, whose registers arrived 0.8 ns after the mean.
+* Each macro port then gets leaves of its own. The flops on the port's inputs are cut into leaves of at most a dozen flops within 150 um, and the macro pin hangs on the one nearest it. Ports that share an input flop share these leaves. The flops that capture the port's reads get leaves of their own, cut the same way. A buffer at the centre of the port's flops drives all of them and hangs on the trunk net one level above the register leaves, so the port's leaves sit at the depth of the tree's own leaves. One leaf for all input flops, as built before, spanned up to 450 um and 46 flops and broke the clock slew limit.
 * A buffer beside each clock port drives the long wire to the tree's root, which the port's driver could not swing within the 0.40 ns clock limit.
 * After timing repair and legalization, a register that has moved more than 80 um from its leaf buffer joins the nearest leaf of its own clock domain, and so does any register that the tree builder left on a trunk net. The macro port leaves neither give nor take registers here.
-* A port register whose leaf is more than 0.3 ns from the clock's mean arrival moves to the leaf within 150 um that is nearest the mean, and hold is repaired again.
+* The port registers are the registers that a timing path joins to any port other than the clocks, in ``func`` with scan shift off, the scan ports included. A port register whose leaf is more than 0.3 ns from the clock's mean arrival moves to the leaf within 300 um that is nearest the mean.
+* A clock pin may see 150 ps at typical, which is about 0.21 ns at ss. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.45 ns, a copy of the net's buffer on the same input net takes the half of the loads beyond a cut across their longer spread. This runs for four rounds at most. The leaf limit keeps a margin for the routed wire over the placement estimate.
+* Setup and hold are repaired once more on the finished tree.
 
-The nets from the wrapper flops to the macro pins take no hold buffer, because the architecture drives every macro pin straight from a flop. Hold on them therefore rests on the shared leaf, where flop and pin differ only by the leaf's wire. We chose this over delay cells beside the flops, which would break that rule.
+The nets from the wrapper flops to the macro pins take no hold buffer, because the architecture drives every macro pin straight from a flop. Hold on them therefore rests on the port's leaves, where flop and pin differ by the spread between sibling leaves of one buffer and the leaf's wire. In r09, with one shared leaf, these paths met hold by 0.6 ns at ss and 0.2 ns at ff. We chose sibling leaves over delay cells beside the flops, which would break the architecture's rule, and the run records give the margin that each run reaches.
 
 Port budgets count from the mean arrival of the clock's registers, and the sign-off limits allow a port register 0.5 ns either side of it. We take the same 0.5 ns as the tree's skew target over all ``clk_pix`` registers and macro pins at the slow corner, and require it of the port registers. The tree builder balances the gated branches against the free ones only coarsely, so the tree as a whole can miss the target while every port register meets it. The runs in ``runs/`` give the skew reached.
 

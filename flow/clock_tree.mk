@@ -9,3 +9,7 @@ export TRANSOM_SDC = $(PROJECT_DIR)/constraints/transom_nuc.sdc
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 60
 export HOLD_SLACK_MARGIN = 0.03
+
+# The builder otherwise lets one trunk buffer drive 0.6 pF over a millimetre
+# at 0.9 ns slew, and the registers of the sparse regions arrive 0.8 ns late.
+export CTS_BUF_DISTANCE = 100

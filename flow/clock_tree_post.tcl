@@ -44,13 +44,16 @@ puts "Moved the other loads of $split macro pin nets behind a buffer"
 
 # MACRO LEAVES
 # Every address, data and control pin of a macro is driven straight from a
-# flop, so those nets take no hold buffer. The macro pin and all the flops on
-# its inputs therefore share one leaf, and see the same edge up to a short
-# wire. Ports that share an input flop (flat synthesis merges equal address
-# registers of neighbouring macros) share that leaf too. The flops that
-# capture a port's reads get leaves of their own, one for every dozen. All of
-# a group's leaves hang on a buffer fed from the trunk net one level above the
-# register leaves, so they sit at the depth of the tree's own leaves.
+# flop, so those nets take no hold buffer. The flops on a port's inputs and
+# the port's clock pin therefore hang on sibling leaves of one port buffer,
+# the pin on the leaf nearest it, and see the same edge up to the spread of
+# equal leaves. One leaf for all of them spanned up to 450 um and 46 flops and
+# broke the clock slew limit. Ports that share an input flop (flat synthesis
+# merges equal address registers of neighbouring macros) share the port
+# buffer too. The flops that capture a port's reads get leaves of their own.
+# Every leaf takes at most a dozen flops within 150 um. The port buffer is fed
+# from the trunk net one level above the register leaves, so that the port
+# leaves sit at the depth of the tree's own leaves.
 proc clock_iterm { inst } {
   foreach iterm [$inst getITerms] {
     if { [[$iterm getMTerm] getName] eq "CLK" } {
@@ -78,6 +81,45 @@ proc centre_of { iterms } {
     lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }
   return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+# Runs of clock pins along their longer spread, each at most 150 um from its
+# first pin, then cut into equal parts of at most a dozen.
+proc dozens { clocks } {
+  set sinks {}
+  foreach clock $clocks {
+    lappend sinks [concat [centre_of [list $clock]] [list $clock]]
+  }
+  if { ![llength $sinks] } {
+    return {}
+  }
+  set xs [lmap sink $sinks { lindex $sink 0 }]
+  set ys [lmap sink $sinks { lindex $sink 1 }]
+  set along [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+  set span [expr { 150 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  set runs {}
+  set run {}
+  foreach sink [lsort -integer -index $along $sinks] {
+    lassign $sink x y
+    if { [llength $run] && abs($x - $start_x) + abs($y - $start_y) > $span } {
+      lappend runs $run
+      set run {}
+    }
+    if { ![llength $run] } {
+      lassign $sink start_x start_y
+    }
+    lappend run [lindex $sink 2]
+  }
+  lappend runs $run
+  set parts {}
+  foreach run $runs {
+    set count [expr { int(ceil([llength $run] / 12.0)) }]
+    set size [expr { int(ceil([llength $run] / double($count))) }]
+    for { set index 0 } { $index < $count } { incr index } {
+      lappend parts [lrange $run [expr { $index * $size }] [expr { ($index + 1) * $size - 1 }]]
+    }
+  }
+  return $parts
 }
 
 # Capture flops behind a clock gate stay on their gated leaves, and so do
@@ -194,26 +236,38 @@ foreach group $groups {
   [$port_buffer findITerm A] connect [[$parent_driver findITerm A] getNet]
   [$port_buffer findITerm X] connect $port_net
 
-  # Input leaf: the pins and every flop on their inputs
-  set chunks [list [list [dict values $inputs] $pins]]
-
-  # Capture leaves, one for every dozen flops along the port
-  set sinks {}
-  dict for {name clock} $captures {
-    lassign [[$clock getInst] getLocation] x y
-    lappend sinks [list $x $y $clock]
+  # Input leaves, each port pin on the nearest one
+  set chunks {}
+  foreach run [dozens [dict values $inputs]] {
+    lappend chunks [list $run {}]
   }
-  if { [llength $sinks] } {
-    set xs [lmap sink $sinks { lindex $sink 0 }]
-    set ys [lmap sink $sinks { lindex $sink 1 }]
-    set along [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
-    set sinks [lsort -integer -index $along $sinks]
-    set count [expr { int(ceil([llength $sinks] / 12.0)) }]
-    set size [expr { int(ceil([llength $sinks] / double($count))) }]
-    for { set index 0 } { $index < $count } { incr index } {
-      set chunk [lrange $sinks [expr { $index * $size }] [expr { ($index + 1) * $size - 1 }]]
-      lappend chunks [list [lmap sink $chunk { lindex $sink 2 }] {}]
+  if { ![llength $chunks] } {
+    lappend chunks [list {} {}]
+  }
+  foreach iterm $pins {
+    if { ![llength [lindex $chunks 0 0]] } {
+      lset chunks 0 1 [concat [lindex $chunks 0 1] [list $iterm]]
+      continue
     }
+    lassign [centre_of [list $iterm]] pin_x pin_y
+    set nearest 0
+    set best -1
+    set index 0
+    foreach chunk $chunks {
+      lassign [centre_of [lindex $chunk 0]] x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best < 0 || $distance < $best } {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    lset chunks $nearest 1 [concat [lindex $chunks $nearest 1] [list $iterm]]
+  }
+
+  # Capture leaves
+  foreach run [dozens [dict values $captures]] {
+    lappend chunks [list $run {}]
   }
   set index 0
   foreach chunk $chunks {
@@ -236,7 +290,7 @@ foreach group $groups {
     dict set ::port_leaves [$leaf getName] 1
     incr index
   }
-  puts "$names: [dict size $inputs] input flops on one leaf, [dict size $captures] capture flops on [expr { $index - 1 }] leaves below [$port_net getName], $gated capture flops left"
+  puts "$names: [dict size $inputs] input and [dict size $captures] capture flops on $index leaves below [$port_net getName], $gated capture flops left"
 }
 global_connect
 
@@ -339,49 +393,34 @@ puts "Moved $moved registers to a nearer leaf"
 # Port budgets count from the clock's mean arrival, and a register on a port
 # may stand at most 0.5 ns from it. The tree spreads about 1 ns over the die,
 # and a port register on one of its early or late leaves moves to the leaf
-# within 150 um whose registers are nearest the mean. Port registers are
-# those within four cells of a stream, APB or interrupt port, and the flops
-# whose reset pin is on a reset port. The scan ports only serve shift.
+# within 300 um whose registers are nearest the mean. Port registers are the
+# registers that a timing path joins to any port but the clocks, in func with
+# scan shift off, the scan ports included.
 proc register_of { inst } {
   expr { ![[$inst getMaster] isBlock] && [clock_iterm $inst] ne "NULL" && ![clock_gate $inst] }
 }
 
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set port_registers [dict create]
-foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  set net [$bterm getNet]
-  if { $net eq "NULL" || [regexp {^(clk_|scan_|test_mode)} $port] } {
+foreach port [get_ports *] {
+  if { [get_full_name $port] in {clk_pix clk_apb} } {
     continue
   }
-  set reset [regexp {^rst_} $port]
-  set nets [list $net]
-  for { set depth 0 } { $depth < ($reset ? 1 : 4) && [llength $nets] } { incr depth } {
-    set next {}
-    foreach net $nets {
-      if { [llength [$net getITerms]] > 24 } {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if { [[$inst getMaster] isBlock] || [$iterm isOutputSignal] != ([$bterm getIoType] eq "OUTPUT") } {
-          continue
-        }
-        if { [register_of $inst] } {
-          if { !$reset || [regexp {^(RESET_B|SET_B)$} [[$iterm getMTerm] getName]] } {
-            dict set port_registers [$inst getName] [clock_iterm $inst]
-          }
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if { [$other getNet] ne "NULL" && ![[$other getNet] isSpecial] && [$other isOutputSignal] != [$iterm isOutputSignal] } {
-            lappend next [$other getNet]
-          }
-        }
-      }
+  if { [get_property $port direction] eq "input" } {
+    set cells [get_fanout -from $port -flat -only_cells -endpoints_only -trace_arcs enabled]
+  } elseif { [get_property $port direction] eq "output" } {
+    set cells [get_fanin -to $port -flat -only_cells -startpoints_only -trace_arcs enabled]
+  } else {
+    continue
+  }
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst ne "NULL" && [register_of $inst] } {
+      dict set port_registers [$inst getName] [clock_iterm $inst]
     }
-    set nets $next
   }
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 lassign [::clock_arrival::measure clk_pix] clock_name latencies means
@@ -395,7 +434,7 @@ dict for {pin corners} $latencies {
   }
 }
 set leaf_arrival [dict map {net times} $leaf_arrival { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
-set near [expr { 150 * [$block getDbUnitsPerMicron] }]
+set near [expr { 300 * [$block getDbUnitsPerMicron] }]
 set balanced 0
 dict for {name clock} $port_registers {
   set net [$clock getNet]
@@ -429,8 +468,86 @@ dict for {name clock} $port_registers {
   }
 }
 puts "Found [dict size $port_registers] port registers, mean clk_pix arrival [format %.3f [expr { $mean * 1e9 }]] ns at $corner, moved $balanced to a leaf nearer the mean"
+detailed_placement
+
+# SLOW CLOCK NETS
+# A clock pin may see 150 ps at typical, about 0.21 ns at ss. Where the
+# slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net
+# more than 0.45 ns, a copy of its buffer on the same input net takes the
+# half of the loads beyond a cut across their longer spread. The leaf limit
+# leaves a margin for the routed wire.
+set clones 0
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  lassign [clock_network {clk_pix clk_apb}] trunk_nets leaf_nets
+  set slow_nets {}
+  foreach net [concat $trunk_nets $leaf_nets] {
+    set driver [driver_of $net]
+    if { $driver eq "NULL" || ![clock_buffer $driver] } {
+      continue
+    }
+    set limit [expr { [lsearch -exact $trunk_nets $net] >= 0 ? 0.45 : 0.17 }]
+    set loads {}
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      lappend loads $iterm
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+    if { $worst > $limit && [llength $loads] > 1 } {
+      lappend slow_nets [list $net $driver $loads]
+    }
+  }
+  if { ![llength $slow_nets] } {
+    break
+  }
+  foreach entry $slow_nets {
+    lassign $entry net driver loads
+    set sinks [lmap iterm $loads { concat [centre_of [list $iterm]] [list $iterm] }]
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set along [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1 }]
+    set sinks [lsort -integer -index $along $sinks]
+    set half [expr { [llength $sinks] / 2 }]
+    set low [lmap sink [lrange $sinks 0 [expr { $half - 1 }]] { lindex $sink 2 }]
+    set high [lmap sink [lrange $sinks $half end] { lindex $sink 2 }]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centre_of $low] low_x low_y
+    lassign [centre_of $high] high_x high_y
+    set moving [expr { abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y) ? $low : $high }]
+    lassign [centre_of $moving] x y
+    set clone [odb::dbInst_create $block [$driver getMaster] "clock_clone_$clones"]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block "clock_clone_${clones}_net"]
+    $clone_net setSigType CLOCK
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+    foreach iterm [$driver getITerms] {
+      if { [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] } {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [expr { [$iterm isOutputSignal] ? $clone_net : [$iterm getNet] }]
+      }
+    }
+    foreach iterm $moving {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    if { [dict exists $::port_leaves [$net getName]] } {
+      dict set ::port_leaves [$clone_net getName] 1
+    }
+    incr clones
+  }
+  global_connect
+  detailed_placement
+  puts "Round $round: [llength $slow_nets] slow clock nets split"
+}
+puts "Added $clones clock buffers on slow clock nets"
+
+# FINAL REPAIR
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect

@@ -142,8 +142,9 @@ foreach corner {slow fast} {
 # The margin covers the diodes that antenna repair may add to the new nets.
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# A net that a tie cell holds constant is skipped by repair, but sign-off still
-# judges its slew, so its driver is sized up by hand until the net passes.
+# Repair skips a held macro pin net and a net that a tie cell holds constant,
+# but sign-off still judges their slew, so the driver is sized up by hand
+# until the net passes. The address and mask pins of r09 saw 0.43 ns.
 # Larger sizes of a master
 proc stronger_masters {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
@@ -175,21 +176,26 @@ proc slew_violating_nets {} {
     return [dict keys $nets]
 }
 
-# Constant nets
+# Held and constant nets
+set held [dict create]
+foreach net $macro_nets {
+    dict set held [$net getName] 1
+}
 set sized 0
 foreach name [slew_violating_nets] {
     set net [get_nets $name]
     set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock $driver]
-        || [sta::pin_sim_logic_value $driver] ni {0 1}} continue
+    if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
+    if {![dict exists $held $name] && [sta::pin_sim_logic_value $driver] ni {0 1}} continue
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock]} continue
     foreach master [stronger_masters [$inst getMaster]] {
         replace_cell [$inst getName] $master
         incr sized
         if {[violators -max_slew -net $name] == 0} break
     }
 }
-puts "Sized up $sized drivers of constant nets"
+puts "Sized up $sized drivers of held and constant nets"
 
 # Setup and hold
 repair_timing -setup -setup_margin 0.1 -verbose
