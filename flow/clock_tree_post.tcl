@@ -476,6 +476,17 @@ detailed_placement
 # more than 0.45 ns, a copy of its buffer on the same input net takes the
 # half of the loads beyond a cut across their longer spread. The leaf limit
 # leaves a margin for the routed wire.
+# A copy of the buffer beside a clock port would stretch the port's net to
+# the copy, so the port buffers keep their loads.
+proc port_fed { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clones 0
 for { set round 0 } { $round < 4 } { incr round } {
   estimate_parasitics -placement
@@ -483,7 +494,7 @@ for { set round 0 } { $round < 4 } { incr round } {
   set slow_nets {}
   foreach net [concat $trunk_nets $leaf_nets] {
     set driver [driver_of $net]
-    if { $driver eq "NULL" || ![clock_buffer $driver] } {
+    if { $driver eq "NULL" || ![clock_buffer $driver] || [port_fed $driver] } {
       continue
     }
     set limit [expr { [lsearch -exact $trunk_nets $net] >= 0 ? 0.45 : 0.17 }]

@@ -168,9 +168,12 @@ proc slew_violating_nets {} {
         sta::redirect_string_begin
         report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -scenes $corner
         foreach line [split [sta::redirect_string_end] \n] {
-            if {[regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} {
-                dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {![llength $pin]} {
+                set pin [get_ports $name]
             }
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
         }
     }
     return [dict keys $nets]
