@@ -170,10 +170,11 @@ proc slew_violating_nets {} {
         foreach line [split [sta::redirect_string_end] \n] {
             if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
             set pin [get_pins -quiet $name]
-            if {![llength $pin]} {
-                set pin [get_ports $name]
+            if {[llength $pin]} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            } else {
+                dict set nets [get_full_name [get_nets $name]] 1
             }
-            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
         }
     }
     return [dict keys $nets]
