@@ -350,7 +350,7 @@ The flow builds the tree around the tree builder (``flow/clock_tree_pre.tcl`` an
 * A buffer beside each clock port drives the long wire to the tree's root, which the port's driver could not swing within the 0.40 ns clock limit.
 * After timing repair and legalization, a register that has moved more than 80 um from its leaf buffer joins the nearest leaf of its own clock domain, and so does any register that the tree builder left on a trunk net. The macro port leaves neither give nor take registers here.
 * The port registers are the registers that a timing path joins to any port other than the clocks, in ``func`` with scan shift off, the scan ports included. A port register whose leaf is more than 0.3 ns from the clock's mean arrival moves to the leaf within 300 um that is nearest the mean.
-* A clock pin may see 150 ps at typical, which is about 0.21 ns at ss. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.45 ns, a copy of the net's buffer on the same input net takes the half of the loads beyond a cut across their longer spread. This runs for four rounds at most. The leaf limit keeps a margin for the routed wire over the placement estimate.
+* A clock pin may see 150 ps at typical, which is about 0.21 ns at ss. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.45 ns, a copy of the net's buffer on the same input net takes the half of the loads beyond a cut across their longer spread. This runs for four rounds at most. The leaf limit keeps a margin for the routed wire over the placement estimate. The buffers beside the clock ports are never copied, since the copy would hang on the port's own net, which then reached 1.5 mm into the die in the first release attempt.
 * Setup and hold are repaired once more on the finished tree.
 
 The nets from the wrapper flops to the macro pins take no hold buffer, because the architecture drives every macro pin straight from a flop. Hold on them therefore rests on the port's leaves, where flop and pin differ by the spread between sibling leaves of one buffer and the leaf's wire. In r09, with one shared leaf, these paths met hold by 0.6 ns at ss and 0.2 ns at ff. We chose sibling leaves over delay cells beside the flops, which would break the architecture's rule, and the run records give the margin that each run reaches.
