@@ -57,7 +57,24 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Released $released macro pin nets for antenna repair"
+
+# Routing a trunk net again with its rule after the diodes went in, the
+# global router stopped with a heap underflow (GRT-0183) in the release run.
+# The trunk nets therefore lose the rule for antenna repair and take it back
+# for detailed routing, which alone applies its widths.
+set ruled {}
+foreach net $trunk_nets {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    lappend ruled [list $net [$net getNonDefaultRule]]
+    $net setNonDefaultRule NULL
+  }
+}
 repair_antennas -iterations 5 -ratio_margin 30
+foreach entry $ruled {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+puts "Trunk rule off [llength $ruled] nets during antenna repair"
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
