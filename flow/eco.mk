@@ -6,7 +6,7 @@
 # carries the round, so that a change to the round starts again from the
 # kept database and a new route replaces it.
 INPUTS_eco = flow/eco.mk flow/eco.tcl flow/global_route_pre.tcl constraints/$(DESIGN).sdc $(GRADE)/grade.tcl
-ECO_THREADS = 4
+ECO_THREADS = 12
 
 .PHONY: eco
 
