@@ -107,3 +107,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 0
      - 0
      - 3,043.8 x 1,901.3
+   * - r10
+     - b2b3bbd to 6d4f3c7, working copies
+     - clock-tree trials on the r09 placement, ECO trial on the r09 route
+     - clock tree, ECO repair
+     - +0.125 (ECO estimate)
+     - not recorded
+     - +0.030 (ECO estimate)
+     - not run
+     - not run
+     - 3,043.8 x 1,901.3
