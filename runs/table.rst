@@ -117,3 +117,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - not run
      - not run
      - 3,043.8 x 1,901.3
+   * - r11
+     - 6d4f3c7 to b993b02, clean clone
+     - release run, new clock tree, ECO in the path, four restarts
+     - detailed route, ECO stopped with routing violations
+     - -0.227 routed, +0.194 ECO estimate
+     - not recorded
+     - -0.037 routed, +0.031 ECO estimate
+     - 0
+     - 11,064 after the ECO
+     - 3,043.8 x 1,901.3
