@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r07, the first full run to GDS, on whose database the views were built. Neither r07 nor the later closing run r09 is signed off. The open items are listed at the end.
+Every figure below comes from run r07, the first full run to GDS, on whose database the views were built. Neither r07 nor the later closing run r09 is signed off, and the release run r11, with a new clock tree, stopped in its routed ECO round before GDS. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -608,7 +608,7 @@ The slacks are the sign-off command's, extracted afresh and timed one corner at 
 Open items
 ----------
 
-These figures come from run r07, on whose database the views were built and checked. The closing run r09 (commit b2b3bbd) has the DR-16 netlist and its own sign-off record in the repository's run records, and its views have not been written yet. No release run exists.
+These figures come from run r07, on whose database the views were built and checked. The closing run r09 (commit b2b3bbd) has the DR-16 netlist and its own sign-off record in the repository's run records, and its views have not been written. The release run r11 stopped in its routed ECO round with routing violations on the trunk clock nets, so no release views exist.
 
 * r07 is not signed off. Hold misses at eight macro pins at ss (54 at ff), 825 pins behind antenna diodes exceed the data slew limit, five ``clk_pix`` port registers stand up to 0.75 ns from the mean clock arrival, 116 of the 213 trunk nets have wire below met3 and 434 leaf nets carry the trunk rule, and ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[7]`` have no buffer at the pin.
 * The r07 netlist predates the handling of a late stream start of frame (DR-16). In it such a stream runs one frame behind until the DMA restarts it. r09 has the new handling.
