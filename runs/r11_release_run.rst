@@ -48,7 +48,7 @@ The round's own figures on our extraction of the routed database (sign-off rules
     ECO repair slow setup_wns 0.194 hold_wns 0.186 hold_endpoints 0 slew_violators 30 capacitance_violators 0
     ECO repair fast setup_wns 4.080 hold_wns 0.031 hold_endpoints 0 slew_violators 0 capacitance_violators 0
 
-The repair sized 9 drivers of held macro pin nets, inserted 11 hold buffers and touched 268 nets. Its detailed route stopped three times with DRT-1231 (on ``registers/lms[15]/RESET_B``, ``crossing/staged_tau[0]/RESET_B`` and ``ref_even/macro/addr1[6]``), and each time the round removed the wires of that cell's nets and started the route again, as it should. The last route then began with 11,154 violations and held at 11,064 through its iterations, which took no time, so the router did not work on them. The report (``5_eco_drc.rpt``) gives 7,567 metal spacing violations and 3,266 shorts, 7,912 of them on met3 and most on trunk nets such as ``clknet_4_4_1_clk_pix_regs`` and ``clk_pix_root``. 7,150 of the spacing violations name a single net, a trunk net against its own shapes, in 0.6 x 0.38 um boxes along its met3 wire. The trunk nets carry the double-spacing rule, so the router seems to judge the wires it read back from the database against that rule as if they were another net's. We have not confirmed this, nor found why the router left them alone. The same round on the first attempt's database routed clean, and that database had been through the flow's own antenna rounds and never had the trunk rule taken off in global route.
+The repair sized 9 drivers of held macro pin nets, inserted 11 hold buffers and touched 268 nets. Its detailed route stopped three times with DRT-1231 (on ``registers/lms[15]/RESET_B``, ``crossing/staged_tau[0]/RESET_B`` and ``ref_even/macro/addr1[6]``), and each time the round removed the wires of that cell's nets and started the route again, as it should. The last route then began with 11,154 violations and held at 11,064 through its iterations, which took no time, so the router did not work on them. The report (``5_eco_drc.rpt``) gives 7,567 metal spacing violations and 3,266 shorts, 7,912 of them on met3 and most on trunk nets such as ``clknet_4_4_1_clk_pix_regs`` and ``clk_pix_root``. 7,150 of the spacing violations name a single net, a trunk net against its own shapes, in 0.6 x 0.38 um boxes along its met3 wire. The trunk nets carry the double-spacing rule, so the router seems to judge the wires it read back from the database against that rule as if they were another net's. We have not confirmed this, nor found why the router left them alone. The round on the first attempt's database routed clean four times and never stopped with DRT-1231. Here the violations appeared in the first route after three such restarts within one session, so the restart is the first suspect: the router may keep shapes of the route that stopped. The next step is to restart the route in a fresh session, from a database written after the wires are removed. The same round on the first attempt's database routed clean, and that database had been through the flow's own antenna rounds and never had the trunk rule taken off in global route.
 
 Not done: GDS, the sign-off command, the netlist simulations, the figures and the hand-off views. The figures of r09 stand as the block's last sign-off.
 
