@@ -5,15 +5,18 @@
 # checksum of that result tells a routed database from one that already
 # carries the round, so that a change to the round starts again from the
 # kept database and a new route replaces it.
-INPUTS_eco = flow/eco.mk flow/eco.tcl flow/global_route_pre.tcl constraints/$(DESIGN).sdc $(GRADE)/grade.tcl
-ECO_THREADS = 12
+INPUTS_eco = flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_route_session.tcl \
+	flow/eco_finish.tcl flow/global_route_pre.tcl constraints/$(DESIGN).sdc $(GRADE)/grade.tcl
+ECO_THREADS = 7
 
 .PHONY: eco
 
 $(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(BUILD)/inputs/eco
 	sha256sum --status -c $(BUILD)/5_eco.sha256 2>/dev/null || cp $(BUILD)/5_route.odb $(BUILD)/5_route_pre_eco.odb
-	rm -f $(BUILD)/5_eco.tmp.odb
+	rm -f $(BUILD)/5_eco.tmp.odb $(BUILD)/5_eco_placed.odb $(BUILD)/5_eco_routed.odb
 	$(ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_eco run
+	$(ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route run
+	$(ORFS) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_eco_finish run
 	mv $(BUILD)/5_eco.tmp.odb $@
 	cp $@ $(BUILD)/5_route.odb
 	sha256sum $(BUILD)/5_route.odb > $(BUILD)/5_eco.sha256

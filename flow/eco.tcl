@@ -14,35 +14,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source flow/global_route_pre.tcl
 
 # PARASITICS
-# Each corner is extracted from the database on disk in a session of its
-# own, with sign-off's rules and via resistances, so that this session's
-# database never holds RC segments.
 set extraction_dir $::env(OBJECTS_DIR)/eco
 file mkdir $extraction_dir
-
-proc extract_corners {database label} {
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    set sessions {}
-    foreach corner {slow fast} bound {max min} {
-        set stem $::extraction_dir/${label}_$corner
-        set script [open $stem.tcl w]
-        puts $script "read_db $database"
-        puts $script {foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}}
-        puts $script "define_process_corner -ext_model_index 0 X"
-        puts $script "extract_parasitics -ext_model_file $rules.$bound.calibre"
-        puts $script "write_spef $stem.spef"
-        close $script
-        lappend sessions [open "|$::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 $stem.tcl >& $stem.log" w]
-    }
-    foreach session $sessions {
-        close $session
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::extraction_dir/${label}_$corner.spef
-    }
-}
+source flow/eco_procs.tcl
 
 extract_corners $::env(RESULTS_DIR)/5_route_pre_eco.odb before
 
@@ -56,33 +30,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $extraction_dir/before_$corner.spef
 }
 set_propagated_clock [all_clocks]
-
-# FIGURES
-# Violators
-proc violators {args} {
-    sta::redirect_string_begin
-    report_check_types {*}$args -violators -max_count 1000000 -no_line_splits
-    return [regexp -all -line {\(VIOLATED\)$} [sta::redirect_string_end]]
-}
-
-# Worst slack and violators per corner
-proc report_figures {label} {
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-    foreach corner {slow fast} {
-        set scene [sta::find_scene $corner]
-        set hold_ends [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
-                           -group_path_count 1000000 -endpoint_path_count 1]
-        puts [format "ECO %-6s %-4s setup_wns %.3f hold_wns %.3f hold_endpoints %d slew_violators %d capacitance_violators %d" \
-                  $label $corner \
-                  [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-                  [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-                  [llength $hold_ends] \
-                  [violators -max_slew -scenes $corner] \
-                  [violators -max_capacitance -scenes $corner]]
-        report_checks -path_delay min_max -scenes $corner -group_path_count 3 -format end
-    }
-}
 
 report_figures before
 
@@ -306,9 +253,8 @@ foreach net [$block getNets] {
 }
 
 # Old wires
-# Only the touched nets are routed again. Should the router stop on a pin with
-# no access point (DRT-1231), the nets of that cell lose their wires too and
-# the route starts again (route_detailed below).
+# Only the touched nets are routed again, unless the router stops on a pin with
+# no access point (flow/eco_route.tcl).
 set destroyed 0
 dict for {net flag} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -336,129 +282,5 @@ foreach bterm [$block getBTerms] {
 global_route -end_incremental -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# DETAILED ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# Antenna repair routes its nets again in this session's global router, which
-# still allows the congestion of the round's global route, and marks their
-# guides congested. The detailed router refuses those (DRT-0352), although it
-# cleared the same congestion in the first route, so the marks are dropped.
-proc clear_congested_guides {} {
-    set cleared 0
-    foreach net [[ord::get_db_block] getNets] {
-        foreach guide [$net getGuides] {
-            if {![$guide isCongested]} continue
-            set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-            $copy setIsJumper [$guide isJumper]
-            $copy setIsConnectedToTerm [$guide isConnectedToTerm]
-            odb::dbGuide_destroy $guide
-            incr cleared
-        }
-    }
-    puts "Cleared the congestion mark of $cleared guides"
-}
-
-# After antenna repair the router works on wires it made itself. Should it
-# still stop on a pin with no access point (DRT-1231), the nets of that cell
-# lose their wires and the route starts again.
-proc route_detailed {} {
-    clear_congested_guides
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {log_cmd detailed_route {*}$::route_args} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            puts "Detailed route left [drt::detailed_route_num_drvs] violations"
-            return
-        }
-        if {$attempt == 6 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> name]} {
-            error $message
-        }
-        set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                puts "Removed the wires of [$net getName] after DRT-1231 on $name"
-            }
-        }
-    }
-}
-
-route_detailed
-
-# Antenna rounds
-set antenna_rounds 0
-while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    route_detailed
-    incr antenna_rounds
-}
-
-# Routing checks
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-    error "ECO left antenna violations"
-}
-if {![design_is_routed]} {
-    error "ECO left unrouted nets"
-}
-if {[drt::detailed_route_num_drvs] > 0} {
-    error "ECO left [drt::detailed_route_num_drvs] routing violations"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-odb::dbBoolProperty_create $block eco_round 1
-write_db $::env(RESULTS_DIR)/5_eco.tmp.odb
-
-# AFTER THE ROUND
-extract_corners $::env(RESULTS_DIR)/5_eco.tmp.odb after
-report_figures after
-
-# CONNECTIVITY
-# Every net of the extracted result must reach a driver and at least one load,
-# since a wire cut off from its pins still passes the router's own checks.
-proc open_nets {spef} {
-    set names [dict create]
-    set open {}
-    set net ""
-    set state map
-    set file [open $spef]
-    while {[gets $file line] >= 0} {
-        if {[string match {\*D_NET *} $line]} {
-            set net [lindex $line 1]
-            set state net
-        } elseif {$state eq "map"} {
-            if {[regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-                dict set names *$index $name
-            }
-        } elseif {$line eq "*CONN"} {
-            set state conn
-            set terminals 0
-            set drivers 0
-        } elseif {$state eq "conn" && [regexp {^\*([PI]) \S+ ([IOB])} $line -> kind direction]} {
-            incr terminals
-            if {($kind eq "P" && $direction eq "I") || ($kind eq "I" && $direction eq "O")} {
-                incr drivers
-            }
-        } elseif {$state eq "conn"} {
-            if {$terminals < 2 || $drivers != 1} {
-                lappend open [expr {[dict exists $names $net] ? [dict get $names $net] : $net}]
-            }
-            set state net
-        }
-    }
-    close $file
-    return $open
-}
-
-set open [open_nets $extraction_dir/after_slow.spef]
-if {[llength $open]} {
-    error "ECO result has [llength $open] nets without a driver or a load: [lrange $open 0 9]"
-}
-puts "Every extracted net reaches a driver and a load"
+# Routing runs in sessions of its own (flow/eco_route.tcl).
+write_db $::env(RESULTS_DIR)/5_eco_placed.odb

@@ -1,0 +1,69 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(ECO_ROUTE_INPUT)
+set block [ord::get_db_block]
+
+# CLEARED WIRES
+# Cells named after an earlier DRT-1231 lose the wires of all their nets.
+set cleared 0
+set names [open $::env(ECO_ROUTE_CLEAR)]
+foreach name [split [string trim [read $names]] \n] {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "No cell $name to clear"
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+}
+close $names
+
+if {$::env(ECO_ROUTE_ALL)} {
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+}
+puts "Cleared the wires of $cleared nets"
+
+# ANTENNAS
+if {$::env(ECO_ROUTE_ANTENNAS)} {
+    repair_antennas
+}
+
+# CONGESTION MARKS
+# Antenna repair routes its nets again in the global router, which allows the
+# congestion of the round's global route, and marks their guides congested.
+# The detailed router refuses those (DRT-0352), although it cleared the same
+# congestion in the first route, so the marks are dropped.
+set marks 0
+foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+        if {![$guide isCongested]} continue
+        set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        odb::dbGuide_destroy $guide
+        incr marks
+    }
+}
+puts "Cleared the congestion mark of $marks guides"
+
+# DETAILED ROUTE
+set route_args [list -output_drc $::env(ECO_ROUTE_OUTPUT).drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+
+set result [open $::env(ECO_ROUTE_OUTPUT).result w]
+puts $result [list violations [drt::detailed_route_num_drvs] antenna_nets [check_antennas] routed [design_is_routed]]
+close $result
+write_db $::env(ECO_ROUTE_OUTPUT)
