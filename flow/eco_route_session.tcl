@@ -35,7 +35,9 @@ if {$::env(ECO_ROUTE_ALL)} {
 puts "Cleared the wires of $cleared nets"
 
 # ANTENNAS
+# The diodes need room, so that any fill goes first.
 if {$::env(ECO_ROUTE_ANTENNAS)} {
+    remove_fillers
     repair_antennas
 }
 
