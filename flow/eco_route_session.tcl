@@ -4,6 +4,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ROUTE_INPUT)
 set block [ord::get_db_block]
 
+# ANTENNAS
+# Repair reads the wires as they are, before any net is cleared. The diodes
+# need room, so that any fill goes first.
+if {$::env(ECO_ROUTE_ANTENNAS)} {
+    remove_fillers
+    repair_antennas
+}
+
 # CLEARED WIRES
 # Cells named after an earlier DRT-1231 lose the wires of all their nets.
 set cleared 0
@@ -24,6 +32,19 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
+# Nets with a non-default rule
+# The detailed router misreads the wires of the trunk nets that it wrote
+# itself: a second route of an unchanged database began with 1,135 met3
+# spacing and 470 minimum-area violations on them, and in r11 the repairs
+# it then made left trunk nets open (DRT-0206). These nets lose their wires
+# in every session and are routed afresh on their guides.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+
 if {$::env(ECO_ROUTE_ALL)} {
     foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -33,13 +54,6 @@ if {$::env(ECO_ROUTE_ALL)} {
     }
 }
 puts "Cleared the wires of $cleared nets"
-
-# ANTENNAS
-# The diodes need room, so that any fill goes first.
-if {$::env(ECO_ROUTE_ANTENNAS)} {
-    remove_fillers
-    repair_antennas
-}
 
 # CONGESTION MARKS
 # Antenna repair routes its nets again in the global router, which allows the
