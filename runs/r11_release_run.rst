@@ -48,7 +48,18 @@ The round's own figures on our extraction of the routed database (sign-off rules
     ECO repair slow setup_wns 0.194 hold_wns 0.186 hold_endpoints 0 slew_violators 30 capacitance_violators 0
     ECO repair fast setup_wns 4.080 hold_wns 0.031 hold_endpoints 0 slew_violators 0 capacitance_violators 0
 
-The repair sized 9 drivers of held macro pin nets, inserted 11 hold buffers and touched 268 nets. Its detailed route stopped three times with DRT-1231 (on ``registers/lms[15]/RESET_B``, ``crossing/staged_tau[0]/RESET_B`` and ``ref_even/macro/addr1[6]``), and each time the round removed the wires of that cell's nets and started the route again, as it should. The last route then began with 11,154 violations and held at 11,064 through its iterations, which took no time, so the router did not work on them. The report (``5_eco_drc.rpt``) gives 7,567 metal spacing violations and 3,266 shorts, 7,912 of them on met3 and most on trunk nets such as ``clknet_4_4_1_clk_pix_regs`` and ``clk_pix_root``. 7,150 of the spacing violations name a single net, a trunk net against its own shapes, in 0.6 x 0.38 um boxes along its met3 wire. The trunk nets carry the double-spacing rule, so the router seems to judge the wires it read back from the database against that rule as if they were another net's. We have not confirmed this, nor found why the router left them alone. The round on the first attempt's database routed clean four times and never stopped with DRT-1231. Here the violations appeared in the first route after three such restarts within one session, so the restart is the first suspect: the router may keep shapes of the route that stopped. The next step is to restart the route in a fresh session, from a database written after the wires are removed. The same round on the first attempt's database routed clean, and that database had been through the flow's own antenna rounds and never had the trunk rule taken off in global route.
+The repair sized 9 drivers of held macro pin nets, inserted 11 hold buffers and touched 268 nets. Its detailed route stopped three times with DRT-1231 (on ``registers/lms[15]/RESET_B``, ``crossing/staged_tau[0]/RESET_B`` and ``ref_even/macro/addr1[6]``), and each time the round removed the wires of that cell's nets and started the route again in the same session. The last route then began with 11,154 violations and held at 11,064 through its iterations, which took no time. The report gives 7,567 metal spacing violations and 3,266 shorts, 7,912 of them on met3 and most on trunk nets, 7,150 of them a trunk net against its own shapes.
+
+Cause
+-----
+
+We found three faults, all in the detailed router's handling of a database that it has routed before. We tested each on this run's routed databases with the routing step of the ECO round alone, in sessions of 4 threads.
+
+* A second ``detailed_route`` in one session does not read the design again. It kept the wires and markers of the attempt that stopped, so each restart added the same violations once more (1,368, then 2,468, then 3,856 at the same point of the first iteration).
+* The router misreads the trunk wires that it wrote itself. On the ECO's first routed result, a route in a new session with nothing changed began with 1,609 violations (1,135 met3 spacing, 470 minimum area on met3 and met4). An antenna round on the same database ended with DRT-0206, with more than 60 trunk and leaf clock nets reported open. With the wires of the nets that carry a non-default rule removed before the route, the same route came back to no violation in four iterations, and the antenna round took the antenna nets from 61 to 1 with no violation.
+* DRT-1231 comes from pins that reach a few tens of nanometres past a line of the router's 6.9 um grid. ``registers/lms[15]/RESET_B`` ends 0.055 um past the line at x = 531.3 um, and ``ref_even/macro/addr1[6]`` 0.10 um past the line at y = 1,145.4 um. These lines are boundaries of the router's work regions in its first and second iterations (every seventh grid line, shifted by two in the second). The region beyond the line takes the pin but holds none of its access points. The original route never had to route those nets there. An ECO or an antenna round does, and the router stops. Removing the cell's nets and routing again in a new session got past each of them.
+
+The round now routes in sessions of its own (``flow/eco_route.tcl``, commits 841da98 to 2e9d35b). Each session reads the database from disk, repairs antennas first when it is an antenna round, removes the wires of the trunk nets and of any cell named by an earlier DRT-1231, and routes. A DRT-1231 starts the session again from the same input with that cell added. After five such starts, or if a route leaves violations, the whole block is routed again on the round's guides. The release run continues as r12, a new clean clone. Its placement, clock tree and detailed route came out byte for byte as in r11.
 
 Not done: GDS, the sign-off command, the netlist simulations, the figures and the hand-off views. The figures of r09 stand as the block's last sign-off.
 
