@@ -148,9 +148,115 @@ foreach name [slew_violating_nets] {
 }
 puts "Sized up $sized drivers of held and constant nets"
 
+# Drivers at their largest size
+# Repair sized the trackers' nor4 cells up to nor4_4 on its estimate, and the
+# routed nets came out 0.01 ns over the limit (r12). A net within a fifth of
+# the limit whose driver has no larger size takes a buffer for all its loads.
+set_max_transition 0.6 [current_design]
+set buffered 0
+foreach name [slew_violating_nets] {
+    if {[dict exists $held $name]} continue
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [sta::is_clock $driver] || [sta::pin_sim_logic_value $driver] in {0 1}} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock] || [llength [stronger_masters [$inst getMaster]]]} continue
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts "Buffered the [llength $loads] loads of $name behind [[$inst getMaster] getName]"
+    incr buffered
+}
+set_max_transition 0.75 [current_design]
+puts "Buffered $buffered nets whose driver has no larger size"
+
+# Slow clock nets
+# The tree step splits clock nets on placement parasitics, with a limit of
+# 0.45 ns for trunk nets. Two long trunk nets came out at 0.83 ns once routed
+# (r12), and pixel_reset_sync behind one of them came 0.56 ns after the mean.
+# A clock net whose slowest load sees more than 0.6 ns at ss here gets a copy
+# of its buffer on the same input net, which takes the half of its loads
+# beyond a cut across their longer spread, as in the tree step. Setup and
+# hold are repaired after it.
+proc centre {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+set clones 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2 || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
+    # A copy of a port buffer would stretch the port's net.
+    set port_fed 0
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
+            set port_fed 1
+        }
+    }
+    if {$port_fed} continue
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst <= 0.6} continue
+    set sinks [lmap iterm $loads {concat [centre [list $iterm]] [list $iterm]}]
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sinks [lsort -integer -index $along $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set low [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 2}]
+    set high [lmap sink [lrange $sinks $half end] {lindex $sink 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [centre $low] low_x low_y
+    lassign [centre $high] high_x high_y
+    set moving [expr {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y) ? $low : $high}]
+    lassign [centre $moving] x y
+    set clone [odb::dbInst_create $block [$driver getMaster] "eco_clock_clone_$clones"]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block "eco_clock_clone_${clones}_net"]
+    $clone_net setSigType CLOCK
+    $clone_net setNonDefaultRule [$net getNonDefaultRule]
+    foreach iterm [$driver getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [expr {[$iterm isOutputSignal] ? $clone_net : [$iterm getNet]}]
+        }
+    }
+    foreach iterm $moving {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    puts [format "Split %s (%.3f ns): %d of %d loads to %s" [$net getName] $worst [llength $moving] [llength $loads] [$clone getName]]
+    incr clones
+}
+global_connect
+puts "Split $clones slow clock nets"
+
 # Setup and hold
+# The routing sessions route the trunk nets again after repair, which moved
+# ff hold by up to 0.056 ns in r12 (+0.031 ns repaired, -0.025 ns routed).
+# Hold is therefore repaired to 0.08 ns here, against 0.03 ns in the flow.
 repair_timing -setup -setup_margin 0.1 -verbose
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin 0.08
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $macro_nets {
