@@ -80,7 +80,9 @@ puts "Held [llength $macro_nets] macro pin nets"
 # others keep their extracted parasitics. With the extraction alone, new nets
 # had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
 # missed setup by 4.7 ns once routed.
-global_route -start_incremental
+# The round's new clock nets carry the trunk rule, and the global router then
+# stopped repair on congestion (GRT-0232) that detailed routing clears.
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
     read_spef -corner $corner $extraction_dir/before_$corner.spef
@@ -150,25 +152,42 @@ puts "Sized up $sized drivers of held and constant nets"
 
 # Drivers at their largest size
 # Repair sized the trackers' nor4 cells up to nor4_4 on its estimate, and the
-# routed nets came out 0.01 ns over the limit (r12). A net within a fifth of
-# the limit whose driver has no larger size takes a buffer for all its loads.
-set_max_transition 0.6 [current_design]
+# routed nets came out 0.01 ns over the limit (r12). A net whose slowest load
+# sees more than 0.6 ns and whose driver has no larger size takes a buffer
+# for all its loads.
 set buffered 0
-foreach name [slew_violating_nets] {
-    if {[dict exists $held $name]} continue
-    set net [get_nets $name]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock $driver] || [sta::pin_sim_logic_value $driver] in {0 1}} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isBlock] || [llength [stronger_masters [$inst getMaster]]]} continue
-    set loads [get_pins -of_objects $net -filter "direction==input"]
+set largest [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $held [$net getName]]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $largest $master]} {
+        dict set largest $master [expr {[llength [stronger_masters [$driver getMaster]]] == 0}]
+    }
+    if {![dict get $largest $master]} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$worst <= 0.6} continue
+    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
     insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
+        -location [lmap dbu [$driver getLocation] {ord::dbu_to_microns $dbu}] \
         -buffer_name eco_slew -net_name eco_slew_net
-    puts "Buffered the [llength $loads] loads of $name behind [[$inst getMaster] getName]"
+    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] [$net getName] $worst [[$driver getMaster] getName]]
     incr buffered
 }
-set_max_transition 0.75 [current_design]
 puts "Buffered $buffered nets whose driver has no larger size"
 
 # Slow clock nets
