@@ -88,12 +88,6 @@ foreach corner {slow fast} {
     read_spef -corner $corner $extraction_dir/before_$corner.spef
 }
 
-# The margin covers the diodes that antenna repair may add to the new nets.
-repair_design -slew_margin 30 -cap_margin 20 -verbose
-
-# Repair skips a held macro pin net and a net that a tie cell holds constant,
-# but sign-off still judges their slew, so the driver is sized up by hand
-# until the net passes. The address and mask pins of r09 saw 0.43 ns.
 # Larger sizes of a master
 proc stronger_masters {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
@@ -110,6 +104,53 @@ proc stronger_masters {master} {
     return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
 }
 
+# Drivers at their largest size
+# The trackers' nor4_4 outputs stood at 0.76 ns on the extracted wires before
+# and after the round of r12, while repair's own estimate put them under the
+# limit. A net whose slowest load sees more than 0.6 ns on the extracted
+# wires, and whose driver has no larger size, therefore takes a buffer for
+# all its loads before repair starts.
+set buffered 0
+set largest [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $largest $master]} {
+        dict set largest $master [expr {[llength [stronger_masters [$driver getMaster]]] == 0}]
+    }
+    if {![dict get $largest $master]} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$worst <= 0.6} continue
+    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [lmap dbu [$driver getLocation] {ord::dbu_to_microns $dbu}] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] [$net getName] $worst [[$driver getMaster] getName]]
+    incr buffered
+}
+puts "Buffered $buffered nets whose driver has no larger size"
+
+# The margin covers the diodes that antenna repair may add to the new nets.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# Repair skips a held macro pin net and a net that a tie cell holds constant,
+# but sign-off still judges their slew, so the driver is sized up by hand
+# until the net passes. The address and mask pins of r09 saw 0.43 ns.
 # Nets over the slew limit
 proc slew_violating_nets {} {
     set nets [dict create]
@@ -149,46 +190,6 @@ foreach name [slew_violating_nets] {
     }
 }
 puts "Sized up $sized drivers of held and constant nets"
-
-# Drivers at their largest size
-# Repair sized the trackers' nor4 cells up to nor4_4 on its estimate, and the
-# routed nets came out 0.01 ns over the limit (r12). A net whose slowest load
-# sees more than 0.6 ns and whose driver has no larger size takes a buffer
-# for all its loads.
-set buffered 0
-set largest [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $held [$net getName]]} continue
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
-    set master [[$driver getMaster] getName]
-    if {![dict exists $largest $master]} {
-        dict set largest $master [expr {[llength [stronger_masters [$driver getMaster]]] == 0}]
-    }
-    if {![dict get $largest $master]} continue
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-        if {[get_property $pin direction] eq "input"} {
-            lappend loads $pin
-        }
-    }
-    if {![llength $loads]} continue
-    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-    if {$worst <= 0.6} continue
-    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
-    if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
-    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [lmap dbu [$driver getLocation] {ord::dbu_to_microns $dbu}] \
-        -buffer_name eco_slew -net_name eco_slew_net
-    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] [$net getName] $worst [[$driver getMaster] getName]]
-    incr buffered
-}
-puts "Buffered $buffered nets whose driver has no larger size"
 
 # Slow clock nets
 # The tree step splits clock nets on placement parasitics, with a limit of
