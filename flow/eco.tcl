@@ -109,8 +109,9 @@ proc stronger_masters {master} {
 # and after the round of r12, while repair's own estimate put them under the
 # limit. A net whose slowest load sees more than 0.6 ns on the extracted
 # wires, and whose driver has no larger size, therefore takes a buffer for
-# all its loads before repair starts.
-set buffered 0
+# all its loads. The nets are picked before repair starts and buffered after
+# it, since the buffer's legalization needs the placer that repair sets up.
+set top_size_nets {}
 set largest [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
@@ -137,13 +138,8 @@ foreach net [$block getNets] {
     if {$worst <= 0.6} continue
     set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
     if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
-    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [lmap dbu [$driver getLocation] {ord::dbu_to_microns $dbu}] \
-        -buffer_name eco_slew -net_name eco_slew_net
-    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] [$net getName] $worst [[$driver getMaster] getName]]
-    incr buffered
+    lappend top_size_nets [list [$net getName] $worst]
 }
-puts "Buffered $buffered nets whose driver has no larger size"
 
 # The margin covers the diodes that antenna repair may add to the new nets.
 repair_design -slew_margin 30 -cap_margin 20 -verbose
@@ -190,6 +186,25 @@ foreach name [slew_violating_nets] {
     }
 }
 puts "Sized up $sized drivers of held and constant nets"
+
+# Buffers for drivers at their largest size
+set buffered 0
+foreach entry $top_size_nets {
+    lassign $entry name worst
+    set net [get_nets -quiet $name]
+    if {![llength $net]} continue
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || ![llength $loads]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[llength [stronger_masters [$inst getMaster]]]} continue
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] $name $worst [[$inst getMaster] getName]]
+    incr buffered
+}
+puts "Buffered $buffered nets whose driver has no larger size"
 
 # Slow clock nets
 # The tree step splits clock nets on placement parasitics, with a limit of
