@@ -75,19 +75,6 @@ foreach inst [$block getInsts] {
 }
 puts "Held [llength $macro_nets] macro pin nets"
 
-# REPAIR
-# Repair estimates each net that it changes from its global route, while the
-# others keep their extracted parasitics. With the extraction alone, new nets
-# had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
-# missed setup by 4.7 ns once routed.
-# The round's new clock nets carry the trunk rule, and the global router then
-# stopped repair on congestion (GRT-0232) that detailed routing clears.
-global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    read_spef -corner $corner $extraction_dir/before_$corner.spef
-}
-
 # Larger sizes of a master
 proc stronger_masters {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
@@ -109,8 +96,9 @@ proc stronger_masters {master} {
 # and after the round of r12, while repair's own estimate put them under the
 # limit. A net whose slowest load sees more than 0.6 ns on the extracted
 # wires, and whose driver has no larger size, therefore takes a buffer for
-# all its loads. The nets are picked before repair starts and buffered after
-# it, since the buffer's legalization needs the placer that repair sets up.
+# all its loads. The nets are picked before the global route's estimate
+# replaces the extracted wires, and buffered after repair_design, since the
+# buffer's legalization needs the placer that repair sets up.
 set top_size_nets {}
 set largest [dict create]
 foreach net [$block getNets] {
@@ -139,6 +127,19 @@ foreach net [$block getNets] {
     set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
     if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
     lappend top_size_nets [list [$net getName] $worst]
+}
+
+# REPAIR
+# Repair estimates each net that it changes from its global route, while the
+# others keep their extracted parasitics. With the extraction alone, new nets
+# had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
+# missed setup by 4.7 ns once routed.
+# The round's new clock nets carry the trunk rule, and the global router then
+# stopped repair on congestion (GRT-0232) that detailed routing clears.
+global_route -start_incremental -allow_congestion
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $extraction_dir/before_$corner.spef
 }
 
 # The margin covers the diodes that antenna repair may add to the new nets.
