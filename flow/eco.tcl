@@ -124,8 +124,10 @@ foreach net [$block getNets] {
     if {![llength $loads]} continue
     set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
     if {$worst <= 0.6} continue
+    # A net that case analysis holds constant still counts for sign-off's
+    # slew, as the trackers' nor4_4 outputs do, so only tie cells are left out.
     set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
-    if {[sta::is_clock $driver_pin] || [sta::pin_sim_logic_value $driver_pin] in {0 1}} continue
+    if {[sta::is_clock $driver_pin] || [string match *conb* $master]} continue
     lappend top_size_nets [list [$net getName] $worst]
 }
 
