@@ -127,3 +127,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 0
      - 11,064 after the ECO
      - 3,043.8 x 1,901.3
+   * - r12
+     - 186ae52 to 2e9d35b, clean clone
+     - release run, ECO routing in sessions of its own
+     - GDS, sign-off and hand-off
+     - +0.186
+     - 0.00
+     - -0.025
+     - 0
+     - 0
+     - 3,043.8 x 1,901.3
