@@ -353,8 +353,6 @@ The flow builds the tree around the tree builder (``flow/clock_tree_pre.tcl`` an
 * A clock pin may see 150 ps at typical, which is about 0.21 ns at ss. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.45 ns, a copy of the net's buffer on the same input net takes the half of the loads beyond a cut across their longer spread. This runs for four rounds at most. The leaf limit keeps a margin for the routed wire over the placement estimate. The buffers beside the clock ports are never copied, since the copy would hang on the port's own net, which then reached 1.5 mm into the die in the first release attempt.
 * Setup and hold are repaired once more on the finished tree.
 
-The routed ECO round (``flow/eco.tcl``) repeats the split on the extracted wires. A clock net whose slowest load sees more than 0.6 ns at ss gets a copy of its buffer in the same way, because two trunk nets of 2.5 mm that met the 0.45 ns limit on placement parasitics reached 0.83 ns once routed in r12. Each routing session of the round routes the trunk nets afresh, since the detailed router misreads the trunk wires that it wrote itself. That moved the clock of some flops by up to 0.056 ns after repair in r12, so the round repairs hold to 0.08 ns at ff, against 0.03 ns in the flow.
-
 The nets from the wrapper flops to the macro pins take no hold buffer, because the architecture drives every macro pin straight from a flop. Hold on them therefore rests on the port's leaves, where flop and pin differ by the spread between sibling leaves of one buffer and the leaf's wire. In r09, with one shared leaf, these paths met hold by 0.6 ns at ss and 0.2 ns at ff. We chose sibling leaves over delay cells beside the flops, which would break the architecture's rule, and the run records give the margin that each run reaches.
 
 Port budgets count from the mean arrival of the clock's registers, and the sign-off limits allow a port register 0.5 ns either side of it. We take the same 0.5 ns as the tree's skew target over all ``clk_pix`` registers and macro pins at the slow corner, and require it of the port registers. The tree builder balances the gated branches against the free ones only coarsely, so the tree as a whole can miss the target while every port register meets it. The runs in ``runs/`` give the skew reached.

@@ -75,6 +75,23 @@ foreach inst [$block getInsts] {
 }
 puts "Held [llength $macro_nets] macro pin nets"
 
+# REPAIR
+# Repair estimates each net that it changes from its global route, while the
+# others keep their extracted parasitics. With the extraction alone, new nets
+# had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
+# missed setup by 4.7 ns once routed.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+    read_spef -corner $corner $extraction_dir/before_$corner.spef
+}
+
+# The margin covers the diodes that antenna repair may add to the new nets.
+repair_design -slew_margin 30 -cap_margin 20 -verbose
+
+# Repair skips a held macro pin net and a net that a tie cell holds constant,
+# but sign-off still judges their slew, so the driver is sized up by hand
+# until the net passes. The address and mask pins of r09 saw 0.43 ns.
 # Larger sizes of a master
 proc stronger_masters {master} {
     if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
@@ -91,65 +108,6 @@ proc stronger_masters {master} {
     return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
 }
 
-# Drivers at their largest size
-# The trackers' nor4_4 outputs stood at 0.76 ns on the extracted wires before
-# and after the round of r12, while repair's own estimate put them under the
-# limit. A net whose slowest load sees more than 0.6 ns on the extracted
-# wires, and whose driver has no larger size, therefore takes a buffer for
-# all its loads. The nets are picked before the global route's estimate
-# replaces the extracted wires, and buffered after repair_design, since the
-# buffer's legalization needs the placer that repair sets up.
-set top_size_nets {}
-set largest [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
-    set master [[$driver getMaster] getName]
-    if {![dict exists $largest $master]} {
-        dict set largest $master [expr {[llength [stronger_masters [$driver getMaster]]] == 0}]
-    }
-    if {![dict get $largest $master]} continue
-    set loads {}
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-        if {[get_property $pin direction] eq "input"} {
-            lappend loads $pin
-        }
-    }
-    if {![llength $loads]} continue
-    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
-    if {$worst <= 0.6} continue
-    # A net that case analysis holds constant still counts for sign-off's
-    # slew, as the trackers' nor4_4 outputs do, so only tie cells are left out.
-    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
-    if {[sta::is_clock $driver_pin] || [string match *conb* $master]} continue
-    lappend top_size_nets [list [$net getName] $worst]
-}
-
-# REPAIR
-# Repair estimates each net that it changes from its global route, while the
-# others keep their extracted parasitics. With the extraction alone, new nets
-# had no wire at all, and a long-wire repeater came out as a clkbuf_1 that
-# missed setup by 4.7 ns once routed.
-# The round's new clock nets carry the trunk rule, and the global router then
-# stopped repair on congestion (GRT-0232) that detailed routing clears.
-global_route -start_incremental -allow_congestion
-estimate_parasitics -global_routing
-foreach corner {slow fast} {
-    read_spef -corner $corner $extraction_dir/before_$corner.spef
-}
-
-# The margin covers the diodes that antenna repair may add to the new nets.
-repair_design -slew_margin 30 -cap_margin 20 -verbose
-
-# Repair skips a held macro pin net and a net that a tie cell holds constant,
-# but sign-off still judges their slew, so the driver is sized up by hand
-# until the net passes. The address and mask pins of r09 saw 0.43 ns.
 # Nets over the slew limit
 proc slew_violating_nets {} {
     set nets [dict create]
@@ -190,111 +148,9 @@ foreach name [slew_violating_nets] {
 }
 puts "Sized up $sized drivers of held and constant nets"
 
-# Buffers for drivers at their largest size
-set buffered 0
-foreach entry $top_size_nets {
-    lassign $entry name worst
-    set net [get_nets -quiet $name]
-    if {![llength $net]} continue
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
-    if {[llength $driver] != 1 || ![llength $loads]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[llength [stronger_masters [$inst getMaster]]]} continue
-    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
-        -buffer_name eco_slew -net_name eco_slew_net
-    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] $name $worst [[$inst getMaster] getName]]
-    incr buffered
-}
-puts "Buffered $buffered nets whose driver has no larger size"
-
-# Slow clock nets
-# The tree step splits clock nets on placement parasitics, with a limit of
-# 0.45 ns for trunk nets. Two long trunk nets came out at 0.83 ns once routed
-# (r12), and pixel_reset_sync behind one of them came 0.56 ns after the mean.
-# A clock net whose slowest load sees more than 0.6 ns at ss here gets a copy
-# of its buffer on the same input net, which takes the half of its loads
-# beyond a cut across their longer spread, as in the tree step. Setup and
-# hold are repaired after it.
-proc centre {iterms} {
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] ix iy
-        incr x $ix
-        incr y $iy
-    }
-    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-set clones 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net isDoNotTouch]} continue
-    set driver "NULL"
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        } elseif {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {$driver eq "NULL" || [llength $loads] < 2 || ![string match *clkbuf* [[$driver getMaster] getName]]} continue
-    # A copy of a port buffer would stretch the port's net.
-    set port_fed 0
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]]} {
-            set port_fed 1
-        }
-    }
-    if {$port_fed} continue
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-        if {[get_property $pin direction] eq "input"} {
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-    }
-    if {$worst <= 0.6} continue
-    set sinks [lmap iterm $loads {concat [centre [list $iterm]] [list $iterm]}]
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sinks [lsort -integer -index $along $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set low [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 2}]
-    set high [lmap sink [lrange $sinks $half end] {lindex $sink 2}]
-    lassign [$driver getLocation] driver_x driver_y
-    lassign [centre $low] low_x low_y
-    lassign [centre $high] high_x high_y
-    set moving [expr {abs($low_x - $driver_x) + abs($low_y - $driver_y) > abs($high_x - $driver_x) + abs($high_y - $driver_y) ? $low : $high}]
-    lassign [centre $moving] x y
-    set clone [odb::dbInst_create $block [$driver getMaster] "eco_clock_clone_$clones"]
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    set clone_net [odb::dbNet_create $block "eco_clock_clone_${clones}_net"]
-    $clone_net setSigType CLOCK
-    $clone_net setNonDefaultRule [$net getNonDefaultRule]
-    foreach iterm [$driver getITerms] {
-        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-            [$clone findITerm [[$iterm getMTerm] getName]] connect [expr {[$iterm isOutputSignal] ? $clone_net : [$iterm getNet]}]
-        }
-    }
-    foreach iterm $moving {
-        $iterm disconnect
-        $iterm connect $clone_net
-    }
-    puts [format "Split %s (%.3f ns): %d of %d loads to %s" [$net getName] $worst [llength $moving] [llength $loads] [$clone getName]]
-    incr clones
-}
-global_connect
-puts "Split $clones slow clock nets"
-
 # Setup and hold
-# The routing sessions route the trunk nets again after repair, which moved
-# ff hold by up to 0.056 ns in r12 (+0.031 ns repaired, -0.025 ns routed).
-# Hold is therefore repaired to 0.08 ns here, against 0.03 ns in the flow.
 repair_timing -setup -setup_margin 0.1 -verbose
-set hold_margin 0.08
+set hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $macro_nets {
