@@ -137,3 +137,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 0
      - 0
      - 3,043.8 x 1,901.3
+   * - r13
+     - c0371ea, r12's route copied
+     - ECO trial: slow clock nets split, buffers at largest drivers, 0.08 ns hold margin
+     - GDS and sign-off
+     - -0.260
+     - -0.26
+     - -0.026
+     - 0
+     - 0
+     - 3,043.8 x 1,901.3
