@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r07, the first full run to GDS, on whose database the views were built. Neither r07 nor the later closing run r09 is signed off, and the release run r11, with a new clock tree, stopped in its routed ECO round before GDS. The open items are listed at the end.
+Every figure below comes from run r12, the release run, on whose final database the views were built. The block is not signed off. Its misses are listed at the end.
 
 Outline and pins
 ----------------
@@ -147,7 +147,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feed the SRAMs' `
 
 ``VDD`` and ``VSS`` straps alternate every 13.6 um, so 12.0 um of met5 lies free between two straps. The chip's grid joins the block on met5, either with straps of its own laid over the block's pins or from the east and west sides, where every strap ends at the core edge, 10.1 um and 10.4 um inside the die. Met4 inside the block carries the vertical half of its grid and is not a pin.
 
-At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 149.3 mW at tt, 1.80 V, 25 C, or 83 mA on each rail. The SRAMs take 89.0 mW of it. With ideal supplies at the met5 pins, the static drop inside the block is 0.81 mV (0.045%) on ``VDD`` and 0.94 mV (0.052%) on ``VSS``. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
+At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 156.6 mW at tt, 1.80 V, 25 C, or 87 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 29.1 mW. With ideal supplies at the met5 pins, the static drop inside the block is 0.81 mV (0.045%) on ``VDD`` and 0.94 mV (0.052%) on ``VSS``. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers see ``clk_pix`` 3.27 to 4.93 ns after it reaches its pin. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers see ``clk_pix`` 6.51 to 8.03 ns after it reaches its pin. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ Each clock pin drives a buffer beside the pin, which drives the tree's root. At 
      - Capacitance at ss (fF)
      - Insertion at ss, model, min to max (ns)
    * - ``clk_pix``
-     - 9.9
-     - 3.27 to 4.93
+     - 9.6
+     - 6.51 to 8.03
    * - ``clk_apb``
-     - 10.1
-     - 1.71 to 1.84
+     - 10.0
+     - 1.96 to 2.04
 
 Resets
 ~~~~~~
@@ -351,7 +351,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r07.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r12.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ Hand-off views
      - Size
    * - ``transom_nuc.gds``
      - layout with the SRAM layouts, copied from the flow's GDS
-     - 127 MB
+     - 128 MB
    * - ``transom_nuc.lef``
      - abstract with the outline, 376 signal pins, met5 supply pins and obstructions on li1 to met4
      - 78 kB
@@ -371,25 +371,25 @@ Hand-off views
      - 278 kB
    * - ``transom_nuc_ss_100C_1v60_early.lib``
      - the same, early view
-     - 277 kB
+     - 278 kB
    * - ``transom_nuc.v``
      - netlist without supplies, with logic, macros and antenna diodes
      - 10 MB
    * - ``transom_nuc_pg.v``
      - netlist with ``VDD`` and ``VSS``, every cell but fill, for LVS
-     - 17 MB
+     - 18 MB
    * - ``transom_nuc_max.spef``, ``_nom``, ``_min``
      - parasitics from the kit's max, nominal and min RC rules, for ss, tt and ff
-     - 68 to 69 MB each
+     - 69 to 70 MB each
    * - ``transom_nuc_flow.spef``
      - the flow's own parasitics, from its single-corner rules
-     - 68 MB
+     - 69 MB
    * - ``transom_nuc.func.sdc``, ``transom_nuc.shift.sdc``
      - constraints of each mode, self-contained
-     - 217 kB each
+     - 200 kB each
    * - ``transom_nuc_trunk_report.txt``
      - each clock trunk net with its length by layer and its narrowest wire
-     - 49 kB
+     - 48 kB
 
 The flow's GDS already holds the nine SRAM layouts, so the hand-off copies it. We counted their geometry against the kit's layouts cell by cell. Ten leaf cells that both SRAM layouts define carry their shapes twice, because the flow merged both kit files, and the two copies coincide exactly.
 
@@ -408,7 +408,7 @@ The model was written in a session that knew the slow corner alone, with the max
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist without supplies keeps the 3,490 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
+The netlist without supplies keeps the 1,947 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -426,14 +426,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (the SRAMs' 89.0 mW of the 149.3 mW come from their typical power tables) and the IR drop that follows from it.
+* The power (the SRAMs' 89.0 mW of the 156.6 mW come from their typical power tables) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r07 is below, in ns.
+``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r12 is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -447,128 +447,128 @@ Release check
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - -0.624
-     - -0.624
-     - -0.624
+     - -2.341
+     - -2.341
+     - -2.341
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 2.844
-     - 2.844
-     - 2.844
+     - 5.405
+     - 5.405
+     - 5.405
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -0.579
-     - -0.579
-     - -0.579
+     - -3.166
+     - -3.166
+     - -3.166
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 2.723
-     - 2.723
-     - 2.723
+     - 5.837
+     - 5.837
+     - 5.837
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - 0.110
-     - 0.110
-     - 0.110
+     - -2.843
+     - -2.843
+     - -2.843
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 2.580
-     - 2.580
-     - 2.580
+     - 5.495
+     - 5.495
+     - 5.495
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - 1.922
-     - 1.922
-     - 1.922
+     - -1.056
+     - -1.056
+     - -1.056
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 2.769
-     - 2.769
-     - 2.769
+     - 6.033
+     - 6.033
+     - 6.033
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - -0.027
-     - -0.027
-     - -0.027
+     - -0.738
+     - -0.738
+     - -0.738
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - 0.985
-     - 0.985
-     - 0.985
+     - 1.622
+     - 1.622
+     - 1.622
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 7.151
-     - 7.151
-     - 7.151
+     - 8.703
+     - 8.703
+     - 8.703
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 5.782
-     - 5.782
-     - 5.782
-     - -0.001
+     - 7.220
+     - 7.220
+     - 7.220
+     - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 6.403
-     - 6.402
-     - 6.402
-     - -0.001
+     - 9.201
+     - 9.201
+     - 9.201
+     - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 5.309
-     - 5.309
-     - 5.309
+     - 7.684
+     - 7.683
+     - 7.683
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 6.330
-     - 6.330
-     - 6.330
-     - 0.000
+     - 8.926
+     - 8.926
+     - 8.926
+     - -0.001
    * - ``s_raw_tready``
      - clock to output, min
-     - 5.291
-     - 5.291
-     - 5.291
+     - 7.459
+     - 7.459
+     - 7.459
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 6.894
-     - 6.894
-     - 6.894
+     - 9.394
+     - 9.394
+     - 9.394
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 5.712
-     - 5.712
-     - 5.712
+     - 7.829
+     - 7.829
+     - 7.829
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 3.632
-     - 3.632
-     - 3.632
-     - 0.000
+     - 4.186
+     - 4.185
+     - 4.185
+     - -0.001
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 2.975
-     - 2.974
-     - 2.974
-     - 0.000
+     - 3.468
+     - 3.467
+     - 3.467
+     - -0.001
 
-The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.122 ns and a worst hold slack of -0.132 ns, and the ``shift`` constraints +2.931 ns and -0.132 ns, which are the sign-off command's figures for r07.
+The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.186 ns and a worst hold slack of +0.142 ns, and the ``shift`` constraints +2.720 ns and +0.142 ns. The sign-off command, with its own extraction, gives +0.186 ns and +0.150 ns for ``func`` at ss.
 
-Results of r07
+Results of r12
 --------------
 
 .. list-table::
@@ -577,19 +577,28 @@ Results of r07
 
    * - Figure
      - Limit
-     - r07
+     - r12
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.122, +3.161, +4.196
+     - +0.186, +3.067, +4.139
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
-     - +2.931, +4.551, +5.133
+     - +2.720, +4.475, +5.112
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - -0.132, -0.108, -0.067, worst at macro pins
+     - +0.150, +0.061, -0.025 (4 endpoints)
+   * - data slew at ss
+     - 0.75 ns
+     - 43 pins over on 5 nets, 0.831 ns worst
+   * - ``clk_pix`` port registers from the mean at ss
+     - 0.5 ns
+     - 1 of 1,773 over, 0.559 ns
+   * - clock slew
+     - 0.40 ns, 150 ps at tt
+     - met
    * - power at the workload, tt (mW)
      - none
-     - 149.3
+     - 156.6
    * - static IR drop, ``VDD`` and ``VSS``
      - 2% each
      - 0.045% and 0.052%
@@ -598,21 +607,22 @@ Results of r07
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - 97 of 213 trunk nets, 434 leaf nets with the rule
+     - width met on all 570, 220 with wire below met3 beyond pin access, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
-     - 9,663 flops, no mismatch
+     - 9,667 flops, no mismatch
 
-The slacks are the sign-off command's, extracted afresh and timed one corner at a time in each mode with the grade's derates.
+The slacks are the sign-off command's, extracted afresh and timed one corner at a time in each mode with the grade's derates. Those through the SRAMs are estimates.
 
 Open items
 ----------
 
-These figures come from run r07, on whose database the views were built and checked. The closing run r09 (commit b2b3bbd) has the DR-16 netlist and its own sign-off record in the repository's run records, and its views have not been written. The release run r11 stopped in its routed ECO round with routing violations on the trunk clock nets, so no release views exist.
+The views were built and checked on r12, the release run. The block is not signed off, and goes out with these misses, each in the project's pending list with its cause and the attempts made.
 
-* r07 is not signed off. Hold misses at eight macro pins at ss (54 at ff), 825 pins behind antenna diodes exceed the data slew limit, five ``clk_pix`` port registers stand up to 0.75 ns from the mean clock arrival, 116 of the 213 trunk nets have wire below met3 and 434 leaf nets carry the trunk rule, and ``scan_out[0]``, ``scan_out[2]`` and ``scan_out[7]`` have no buffer at the pin.
-* The r07 netlist predates the handling of a late stream start of frame (DR-16). In it such a stream runs one frame behind until the DMA restarts it. r09 has the new handling.
-* r09 is not signed off either. It meets hold at every macro pin and buffers every ``scan_out``, and misses hold on 24 paths into gated leaves at ff (-0.073 ns), data slew on 109 pins at ss, the port-register skew (0.84 ns) and clock slew at tt (333 ps) of ``clk_pix``, and the trunk layers on 103 of 208 nets.
+* Hold at ff misses on 4 paths into ``ref_even/write_data_q``, by 0.025 ns at worst. Hold at ss and tt is met.
+* Data slew at ss exceeds 0.75 ns on 43 pins of five nets, two long trunk nets of ``clk_pix`` (0.83 ns) and three frame-tracker outputs (0.76 ns).
+* One ``clk_pix`` port register, ``pixel_reset_sync/second_stage_q``, stands 0.559 ns after the mean arrival at ss, against 0.5 ns. The port budgets count from that mean.
+* 220 of the 570 trunk nets have wire below met3 beyond their pins' access. Their width is met.
 * We deliver a model at ss only. Hold at the chip's fast corner needs a model at ff, written the same way with the min-RC parasitics.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.
