@@ -19,7 +19,7 @@ Its own figures (our extraction with sign-off's rules, the grade's derates)::
     ECO after  slow setup_wns 0.186 hold_wns 0.142 hold_endpoints 0 slew_violators 43 capacitance_violators 0
     ECO after  fast setup_wns 4.135 hold_wns -0.025 hold_endpoints 4 slew_violators 0 capacitance_violators 0
 
-The repair estimate met hold at ff by 0.031 ns, and the routed result missed by 0.025 ns on four paths into ``ref_even/write_data_q``. Routing the trunk nets again after repair moved the clock of those flops by up to 0.056 ns.
+The repair estimate met hold at ff by 0.031 ns, and the routed result missed by 0.025 ns on four paths into ``ref_even/write_data_q``. Between repair and the routed result, every session routed the trunk nets again, and after DRT-1231 on ``ref_even/macro/addr1[6]`` every net of that macro too, including the leaves of its ports. We have not traced how much of the 0.056 ns is clock and how much data.
 
 Sign-off
 --------

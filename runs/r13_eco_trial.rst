@@ -5,7 +5,7 @@ This run tried the fixes for three misses of r12 in the ECO round alone. It star
 
 * Nets whose driver is at its largest size and whose slowest load sees more than 0.6 ns on the extracted wires take a ``buf_4`` for all their loads. This aimed at the frame trackers' ``nor4_4`` outputs at 0.76 ns. Case analysis holds those nets constant, so the first version, which left constant nets to the tie-cell rule, skipped them. Repair's own estimate also put them under the limit, so they are picked before it runs.
 * A clock net whose slowest load sees more than 0.6 ns at ss gets a copy of its buffer on the same input net, which takes the half of its loads beyond a cut, as in the tree step. This aimed at the two trunk nets of 2.5 mm at 0.83 ns and at ``pixel_reset_sync/second_stage_q`` behind one of them.
-* Hold is repaired to 0.08 ns at ff in place of 0.03 ns, to cover the 0.056 ns by which the trunk reroute had moved the clock in r12.
+* Hold is repaired to 0.08 ns at ff in place of 0.03 ns, to cover the 0.056 ns that hold slack lost between repair and the routed result in r12.
 
 The round split four clock nets and buffered five nets::
 
@@ -41,7 +41,7 @@ Cause
 * The port skew passes. The copy of ``clknet_4_4_1_clk_pix_regs`` took the slew off ``pixel_reset_sync``'s branch.
 * Slew fell from 43 pins to 7. The two slow trunk nets and the two buffered tracker nets pass. The seven left are the third tracker's output, ``frame_ctrl/raw_tracker/_094_``, which was a ``nor4_2`` when the round picked its nets and which repair then sized up to ``nor4_4``, where it stands at 0.76 ns again.
 * Setup broke at the enable of the pipeline's clock gate, by 0.26 ns. The round estimated +0.108 ns after the split. The copies cut the slow nets' slew and so moved whole subtrees earlier, and the trunk reroute after repair moved them further than the estimate of the new nets' wires showed.
-* Hold at ff missed on four other endpoints by the same amount (-0.026 ns, into ``crossing/sticky_events_q``), although repair reached +0.080 ns. The clock moved by up to 0.106 ns between repair and the routed result, more than the margin.
+* Hold at ff missed on four other endpoints by the same amount (-0.026 ns, into ``crossing/sticky_events_q``), although repair reached +0.080 ns. The slack fell by 0.106 ns between repair and the routed result, more than the margin, with the new clock nets routed on their first real wires after repair.
 
 We therefore keep the round of r12 in the release (commit 42eb757 restores it). What we learned: the clock must not change after the ECO's repair, so that a split of slow trunk nets belongs in the tree step, with a trunk limit that leaves room for the routed wire, and the trunk nets should keep their wires through the round once the router can read them back.
 
