@@ -138,7 +138,7 @@ Paths that touch an SRAM macro rest on its typical-only view and are estimates.
 What is left
 ------------
 
-* Slew, 43 pins on five nets. Two are trunk nets of 2.5 mm, ``clknet_4_4_1_clk_pix_regs`` and ``clknet_5_31_0_clk_pix_regs``, each driven by a ``clkbuf_16`` and reaching 0.83 ns at their far loads. The tree step splits clock nets on placement parasitics with a limit of 0.45 ns for trunk nets, and these two passed it there. The other three are the frame trackers' ``nor4_4`` outputs at 0.76 ns, a gate already at its largest size that repair did not buffer.
+* Slew, 43 pins on five nets. Two are trunk nets of 2.5 mm, ``clknet_4_4_1_clk_pix_regs`` and ``clknet_5_31_0_clk_pix_regs``, each driven by a ``clkbuf_16`` and reaching 0.83 ns at their far loads. The tree step splits slow clock nets for four rounds at most, and each round's copies add a load to the net above them. In r12 the rounds split 19, 37, 70 and 74 nets, and when the step ended 15 clock nets were still over the 0.45 ns trunk limit on placement parasitics, these two the worst at 0.77 and 0.72 ns. The other three are the frame trackers' ``nor4_4`` outputs at 0.76 ns, a gate already at its largest size that repair did not buffer.
 * The port skew. ``pixel_reset_sync/second_stage_q`` sits behind ``clknet_4_4_1_clk_pix_regs``. The 0.74 ns slew on that net makes the next buffer take 0.96 ns, and the register arrives 0.56 ns after the mean at ss.
 * Hold at ff, 4 endpoints, -0.025 ns worst, as above.
 * The trunk layers, 220 of 570 trunk nets. On the r12 database, we moved the trunk guides from met1 and met2 to met3 and met4 in a routing session. That routed clean and cut ``clknet_5_31_0_clk_pix_regs`` from 1.0 mm to 0.2 mm below met3, but 216 nets still had more than pin access there, since each pin's gcell keeps its lower layers.

@@ -43,7 +43,7 @@ Cause
 * Setup broke at the enable of the pipeline's clock gate, by 0.26 ns. The round estimated +0.108 ns after the split. The copies cut the slow nets' slew and so moved whole subtrees earlier, and the trunk reroute after repair moved them further than the estimate of the new nets' wires showed.
 * Hold at ff missed on four other endpoints by the same amount (-0.026 ns, into ``crossing/sticky_events_q``), although repair reached +0.080 ns. The slack fell by 0.106 ns between repair and the routed result, more than the margin, with the new clock nets routed on their first real wires after repair.
 
-We therefore keep the round of r12 in the release (commit 42eb757 restores it). What we learned: the clock must not change after the ECO's repair, so that a split of slow trunk nets belongs in the tree step, with a trunk limit that leaves room for the routed wire, and the trunk nets should keep their wires through the round once the router can read them back.
+We therefore keep the round of r12 in the release (commit 42eb757 restores it). What we learned: the clock must not change after the ECO's repair, so the split of slow trunk nets belongs in the tree step. There it stopped after four rounds with 15 clock nets still over its limit (``runs/r12_release_run.rst``), so it has to run until none is over. The trunk nets should also keep their wires through the round once the router can read them back.
 
 .. list-table::
    :header-rows: 1
