@@ -147,3 +147,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 0
      - 0
      - 3,043.8 x 1,901.3
+   * - r14
+     - 855fc14, working copy
+     - tree trial: trunk limit 0.30 ns for the slow-net split, on r12's placement
+     - clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 3,043.8 x 1,901.3
