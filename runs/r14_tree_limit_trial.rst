@@ -1,7 +1,7 @@
 Tree trial with a tighter trunk limit
 =====================================
 
-The two slow trunk nets of r12 are left over from the tree step's split of slow clock nets, which ran its four rounds and ended with 15 clock nets over the 0.45 ns trunk limit on placement parasitics. We tried the obvious change, a trunk limit of 0.30 ns, on r12's placement in a working copy of commit 855fc14, and judged it on the tree step's result before global routing.
+The two slow trunk nets of r12 are left over from the tree step's split of slow clock nets, which ran its four rounds and ended with 15 clock nets over the 0.45 ns trunk limit on placement parasitics. We tried two changes on r12's placement in working copies of commit 855fc14 and judged each on the tree step's result before global routing. The first was a trunk limit of 0.30 ns.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,8 @@ The two slow trunk nets of r12 are left over from the tree step's split of slow 
      - 0.766 ns, ``clknet_5_31_0_clk_pix_regs``
      - 0.816 ns, ``clknet_4_4_1_clk_pix_regs``
 
-Each copy hangs on the same input net as the buffer it copies, so every split adds a load to the net above, and the rounds grow instead of dying out. A tighter limit only splits more. We stopped the trial before global routing. The next attempt should check every clock net again after the last round and split until none is over the limit, and put the copy where it adds the least wire to the net above.
+Each copy hangs on the same input net as the buffer it copies, so every split adds a load to the net above, and the rounds grow instead of dying out. A tighter limit only splits more. We stopped the trial before global routing.
 
-Not checked: global route, timing and the port skew of the trial.
+A second trial kept the 0.45 ns limit and allowed twelve rounds in place of four. The step then split 19, 37, 70, 74, 20, 5 and 1 nets and stopped in its eighth round with none left over its limit, after 226 buffers. In a session of our own on the same database, with the ss Liberty alone and placement parasitics, 16 clock nets still measured over 0.45 ns, worst ``clknet_4_4_1_clk_pix_regs`` at 0.815 ns. The step's own measure, taken in the tree session with both corners loaded and before the final repair and legalization, disagrees with ours, and finding why is the next step.
+
+Not checked: global route, timing and the port skew of either trial.
