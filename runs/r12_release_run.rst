@@ -143,7 +143,7 @@ What is left
 * Hold at ff, 4 endpoints, -0.025 ns worst, as above.
 * The trunk layers, 220 of 570 trunk nets. On the r12 database, we moved the trunk guides from met1 and met2 to met3 and met4 in a routing session. That routed clean and cut ``clknet_5_31_0_clk_pix_regs`` from 1.0 mm to 0.2 mm below met3, but 216 nets still had more than pin access there, since each pin's gcell keeps its lower layers.
 
-The fixes for the first three went into the ECO round at commits 8fb72f8 and f405609 (run r13). The hand-off views were built from this run's final database, and ``make handoff-check`` passed with the model within 0.001 ns of the block on ten port paths.
+Fixes for the first three went into the ECO round at commits 8fb72f8 to c0371ea and were tried in run r13. They broke setup, and commit 42eb757 takes them out again. The hand-off views were built from this run's final database, and ``make handoff-check`` passed with the model within 0.001 ns of the block on ten port paths.
 
 Before and after
 ----------------
