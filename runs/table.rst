@@ -157,3 +157,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - not run
      - not run
      - 3,043.8 x 1,901.3
+   * - r15
+     - c3381ff, working copy, r12's route copied
+     - ECO trial: hold margin 0.08 ns, nothing else
+     - GDS and sign-off
+     - +0.195 (ECO's own)
+     - 0.00
+     - +0.060 (ECO's own)
+     - 0
+     - 0
+     - 3,043.8 x 1,901.3
