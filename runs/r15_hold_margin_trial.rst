@@ -1,7 +1,7 @@
 Hold margin trial on the release database
 =========================================
 
-r12 repaired hold at ff to +0.031 ns in the ECO round's estimate and missed by 0.025 ns once routed. r13 raised the margin together with two other changes, one of which moved the clock after repair, so its result said nothing about the margin alone. This trial changed one line of the ECO round of r12, the hold margin, from the flow's 0.03 ns to 0.08 ns, in a working copy of commit c3381ff. It started from r12's detailed route, copied into that clone, and ran ``make signoff SIGNOFF_ARGS="-j 12"``, so only the ECO round and the stages after it ran.
+r12 repaired hold at ff to +0.031 ns in the ECO round's estimate and missed by 0.025 ns once routed. r13 raised the margin together with two other changes, one of which moved the clock after repair, so its result said nothing about the margin alone. This trial changed one line of the ECO round of r12, the hold margin, from the flow's 0.03 ns to 0.08 ns, in a working copy of commit 8db0927. It started from r12's detailed route, copied into that clone, and ran ``make signoff SIGNOFF_ARGS="-j 12"``, so only the ECO round and the stages after it ran.
 
 The round's own figures::
 

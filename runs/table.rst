@@ -158,7 +158,7 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - not run
      - 3,043.8 x 1,901.3
    * - r15
-     - c3381ff, working copy, r12's route copied
+     - 8db0927, working copy, r12's route copied
      - ECO trial: hold margin 0.08 ns, nothing else
      - GDS and sign-off
      - +0.195 (ECO's own)
