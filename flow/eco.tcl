@@ -75,6 +75,65 @@ foreach inst [$block getInsts] {
 }
 puts "Held [llength $macro_nets] macro pin nets"
 
+# Larger sizes of a master
+proc stronger_masters {master} {
+    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
+        return {}
+    }
+    set found {}
+    foreach cell [get_lib_cells */${stem}*] {
+        set name [get_name $cell]
+        if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other] && $other > $size
+            && ![get_property $cell dont_use]} {
+            lappend found [list $other $name]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
+}
+
+# Drivers at their largest size
+# The trackers' nor4_4 outputs stood at 0.76 ns on the extracted wires before
+# and after the round of r12, while repair's own estimate put them under the
+# limit. A net whose slowest load sees more than 0.6 ns on the extracted
+# wires, and whose driver has no larger size, therefore takes a buffer for
+# all its loads. The nets are picked before the global route's estimate
+# replaces the extracted wires, and buffered after repair_design, since the
+# buffer's legalization needs the placer that repair sets up.
+set top_size_nets {}
+set largest [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} continue
+    set master [[$driver getMaster] getName]
+    if {![dict exists $largest $master]} {
+        dict set largest $master [expr {[llength [stronger_masters [$driver getMaster]]] == 0}]
+    }
+    set driver_pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==output"]
+    set constant [expr {[llength $driver_pin] == 1 && [sta::pin_sim_logic_value $driver_pin] in {0 1}}]
+    if {![dict get $largest $master] && !$constant} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    if {![llength $loads]} continue
+    set worst [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+    if {$worst <= 0.6} continue
+    # A net that case analysis holds constant still counts for sign-off's
+    # slew, as the trackers' nor4_4 outputs do, so only tie cells are left out.
+    # Such a net takes the buffer at any size of its driver: the raw tracker's
+    # nor4_2 of r13 was sized up to nor4_4 and stood at 0.76 ns again.
+    if {[sta::is_clock $driver_pin] || [string match *conb* $master]} continue
+    lappend top_size_nets [list [$net getName] $worst]
+}
+
 # REPAIR
 # Repair estimates each net that it changes from its global route, while the
 # others keep their extracted parasitics. With the extraction alone, new nets
@@ -92,22 +151,6 @@ repair_design -slew_margin 30 -cap_margin 20 -verbose
 # Repair skips a held macro pin net and a net that a tie cell holds constant,
 # but sign-off still judges their slew, so the driver is sized up by hand
 # until the net passes. The address and mask pins of r09 saw 0.43 ns.
-# Larger sizes of a master
-proc stronger_masters {master} {
-    if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem size]} {
-        return {}
-    }
-    set found {}
-    foreach cell [get_lib_cells */${stem}*] {
-        set name [get_name $cell]
-        if {[regexp "^[string map {. \\.} $stem](\\d+)\$" $name -> other] && $other > $size
-            && ![get_property $cell dont_use]} {
-            lappend found [list $other $name]
-        }
-    }
-    return [lmap entry [lsort -integer -index 0 -unique $found] {lindex $entry 1}]
-}
-
 # Nets over the slew limit
 proc slew_violating_nets {} {
     set nets [dict create]
@@ -148,9 +191,31 @@ foreach name [slew_violating_nets] {
 }
 puts "Sized up $sized drivers of held and constant nets"
 
+# Buffers for drivers at their largest size
+set buffered 0
+foreach entry $top_size_nets {
+    lassign $entry name worst
+    set net [get_nets -quiet $name]
+    if {![llength $net]} continue
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $driver] != 1 || ![llength $loads]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[llength [stronger_masters [$inst getMaster]]] && [sta::pin_sim_logic_value $driver] ni {0 1}} continue
+    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
+        -buffer_name eco_slew -net_name eco_slew_net
+    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] $name $worst [[$inst getMaster] getName]]
+    incr buffered
+}
+puts "Buffered $buffered nets whose driver has no larger size"
+
 # Setup and hold
+# The routing sessions route the trunk nets again after repair, which moved
+# ff hold by up to 0.056 ns in r12 (+0.031 ns repaired, -0.025 ns routed).
+# Hold is therefore repaired to 0.08 ns here, against 0.03 ns in the flow.
 repair_timing -setup -setup_margin 0.1 -verbose
-set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_margin 0.08
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 foreach net $macro_nets {
