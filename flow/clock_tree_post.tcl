@@ -476,6 +476,10 @@ detailed_placement
 # more than 0.45 ns, a copy of its buffer on the same input net takes the
 # half of the loads beyond a cut across their longer spread. The leaf limit
 # leaves a margin for the routed wire.
+# Each copy is a new load on the net above, so a round can make its parent
+# slow. Four rounds left 15 clock nets over the limit in r12, two of them
+# trunk nets that came out at 0.83 ns once routed. The rounds therefore go
+# on until no net is over, and the split of r14 ended in its eighth round.
 # A copy of the buffer beside a clock port would stretch the port's net to
 # the copy, so the port buffers keep their loads.
 proc port_fed { inst } {
@@ -487,8 +491,8 @@ proc port_fed { inst } {
   return 0
 }
 
-set clones 0
-for { set round 0 } { $round < 4 } { incr round } {
+# Clock nets over their limit, each as {net driver loads worst}
+proc slow_clock_nets {} {
   estimate_parasitics -placement
   lassign [clock_network {clk_pix clk_apb}] trunk_nets leaf_nets
   set slow_nets {}
@@ -509,14 +513,26 @@ for { set round 0 } { $round < 4 } { incr round } {
       set worst [expr { max($worst, [get_property $pin slew_max]) }]
     }
     if { $worst > $limit && [llength $loads] > 1 } {
-      lappend slow_nets [list $net $driver $loads]
+      lappend slow_nets [list $net $driver $loads $worst]
     }
   }
+  return $slow_nets
+}
+
+set clones 0
+for { set round 0 } { $round < 12 } { incr round } {
+  set slow_nets [slow_clock_nets]
   if { ![llength $slow_nets] } {
     break
   }
+  if { $round == 11 } {
+    foreach entry $slow_nets {
+      puts "Clock net [[lindex $entry 0] getName] still over its limit after the last round"
+    }
+    break
+  }
   foreach entry $slow_nets {
-    lassign $entry net driver loads
+    lassign $entry net driver loads worst
     set sinks [lmap iterm $loads { concat [centre_of [list $iterm]] [list $iterm] }]
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
@@ -560,6 +576,11 @@ puts "Added $clones clock buffers on slow clock nets"
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+set slow_nets [slow_clock_nets]
+foreach entry $slow_nets {
+  puts [format "Clock net %s at %.3f ns after the final repair" [[lindex $entry 0] getName] [lindex $entry 3]]
+}
+puts "[llength $slow_nets] clock nets over their limit after the final repair"
 check_placement -verbose
 global_connect
 report_worst_slack -max
