@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r12, the release run, on whose final database the views were built. The block is not signed off. Its misses are listed at the end.
+Every figure below comes from run r16, the release run, on whose final database the views were built. The block is not signed off. Its misses are listed at the end.
 
 Outline and pins
 ----------------
@@ -147,7 +147,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feed the SRAMs' `
 
 ``VDD`` and ``VSS`` straps alternate every 13.6 um, so 12.0 um of met5 lies free between two straps. The chip's grid joins the block on met5, either with straps of its own laid over the block's pins or from the east and west sides, where every strap ends at the core edge, 10.1 um and 10.4 um inside the die. Met4 inside the block carries the vertical half of its grid and is not a pin.
 
-At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 156.6 mW at tt, 1.80 V, 25 C, or 87 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 29.1 mW. With ideal supplies at the met5 pins, the static drop inside the block is 0.81 mV (0.045%) on ``VDD`` and 0.94 mV (0.052%) on ``VSS``. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
+At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 156.9 mW at tt, 1.80 V, 25 C, or 87 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 29.3 mW. With ideal supplies at the met5 pins, the static drop inside the block is 0.81 mV (0.045%) on ``VDD`` and 0.94 mV (0.052%) on ``VSS``. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers see ``clk_pix`` 6.51 to 8.03 ns after it reaches its pin. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers of r12 saw ``clk_pix`` 6.51 to 8.03 ns after it reached its pin, and in r16 the sign-off command gives their mean arrival at ss with derates as 7.06 ns. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r12.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r16.
 
 .. list-table::
    :header-rows: 1
@@ -386,10 +386,10 @@ Hand-off views
      - 69 MB
    * - ``transom_nuc.func.sdc``, ``transom_nuc.shift.sdc``
      - constraints of each mode, self-contained
-     - 200 kB each
+     - 217 kB each
    * - ``transom_nuc_trunk_report.txt``
      - each clock trunk net with its length by layer and its narrowest wire
-     - 48 kB
+     - 49 kB
 
 The flow's GDS already holds the nine SRAM layouts, so the hand-off copies it. We counted their geometry against the kit's layouts cell by cell. Ten leaf cells that both SRAM layouts define carry their shapes twice, because the flow merged both kit files, and the two copies coincide exactly.
 
@@ -426,14 +426,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (the SRAMs' 89.0 mW of the 156.6 mW come from their typical power tables) and the IR drop that follows from it.
+* The power (the SRAMs' 89.0 mW of the 156.9 mW come from their typical power tables) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r12 is below, in ns.
+``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r16 is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -453,122 +453,122 @@ Release check
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 5.405
-     - 5.405
-     - 5.405
+     - 5.426
+     - 5.426
+     - 5.426
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -3.166
-     - -3.166
-     - -3.166
+     - -1.955
+     - -1.955
+     - -1.955
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 5.837
-     - 5.837
-     - 5.837
+     - 4.920
+     - 4.920
+     - 4.920
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - -2.843
-     - -2.843
-     - -2.843
+     - -2.901
+     - -2.901
+     - -2.901
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 5.495
-     - 5.495
-     - 5.495
+     - 5.556
+     - 5.556
+     - 5.556
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - -1.056
-     - -1.056
-     - -1.056
+     - -1.055
+     - -1.055
+     - -1.055
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 6.033
-     - 6.033
-     - 6.033
+     - 5.960
+     - 5.960
+     - 5.960
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - -0.738
-     - -0.738
-     - -0.738
+     - 0.727
+     - 0.727
+     - 0.727
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - 1.622
-     - 1.622
-     - 1.622
+     - 0.452
+     - 0.452
+     - 0.452
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 8.703
-     - 8.703
-     - 8.703
+     - 8.722
+     - 8.722
+     - 8.722
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 7.220
-     - 7.220
-     - 7.220
+     - 7.234
+     - 7.234
+     - 7.234
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 9.201
-     - 9.201
-     - 9.201
+     - 9.210
+     - 9.210
+     - 9.210
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 7.684
-     - 7.683
-     - 7.683
+     - 7.692
+     - 7.691
+     - 7.691
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 8.926
-     - 8.926
-     - 8.926
+     - 8.953
+     - 8.953
+     - 8.953
      - -0.001
    * - ``s_raw_tready``
      - clock to output, min
-     - 7.459
-     - 7.459
-     - 7.459
+     - 7.483
+     - 7.483
+     - 7.483
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 9.394
-     - 9.394
-     - 9.394
+     - 9.664
+     - 9.664
+     - 9.664
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 7.829
-     - 7.829
-     - 7.829
+     - 8.054
+     - 8.054
+     - 8.054
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 4.186
-     - 4.185
-     - 4.185
-     - -0.001
+     - 4.098
+     - 4.097
+     - 4.097
+     - 0.000
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 3.468
-     - 3.467
-     - 3.467
+     - 3.405
+     - 3.404
+     - 3.404
      - -0.001
 
-The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.186 ns and a worst hold slack of +0.142 ns, and the ``shift`` constraints +2.720 ns and +0.142 ns. The sign-off command, with its own extraction, gives +0.186 ns and +0.150 ns for ``func`` at ss.
+The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.123 ns and a worst hold slack of +0.331 ns, and the ``shift`` constraints +2.825 ns and +0.331 ns. The sign-off command, with its own extraction, gives the same +0.123 ns and +0.331 ns for ``func`` at ss.
 
-Results of r12
+Results of r16
 --------------
 
 .. list-table::
@@ -577,28 +577,28 @@ Results of r12
 
    * - Figure
      - Limit
-     - r12
+     - r16
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.186, +3.067, +4.139
+     - +0.123, +3.157, +4.203
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
-     - +2.720, +4.475, +5.112
+     - +2.825, +4.511, +5.145
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - +0.150, +0.061, -0.025 (4 endpoints)
+     - +0.331, +0.094, -0.021 (1 endpoint)
    * - data slew at ss
      - 0.75 ns
-     - 43 pins over on 5 nets, 0.831 ns worst
+     - 15 pins over on 2 trunk nets, 0.867 ns worst
    * - ``clk_pix`` port registers from the mean at ss
      - 0.5 ns
-     - 1 of 1,773 over, 0.559 ns
+     - 2 of 1,773 over, 0.651 ns
    * - clock slew
      - 0.40 ns, 150 ps at tt
      - met
    * - power at the workload, tt (mW)
      - none
-     - 156.6
+     - 156.9
    * - static IR drop, ``VDD`` and ``VSS``
      - 2% each
      - 0.045% and 0.052%
@@ -607,7 +607,7 @@ Results of r12
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - width met on all 570, 220 with wire below met3 beyond pin access, no leaf net with the rule
+     - width met on all 587, 188 with wire below met3 beyond pin access, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
      - 9,667 flops, no mismatch
@@ -617,12 +617,12 @@ The slacks are the sign-off command's, extracted afresh and timed one corner at 
 Open items
 ----------
 
-The views were built and checked on r12, the release run. The block is not signed off, and goes out with these misses, each in the project's pending list with its cause and the attempts made.
+The views were built and checked on r16, the release run. The block is not signed off, and goes out with these misses, each in the project's pending list with its cause and the attempts made.
 
-* Hold at ff misses on 4 paths into ``ref_even/write_data_q``, by 0.025 ns at worst. Hold at ss and tt is met.
-* Data slew at ss exceeds 0.75 ns on 43 pins of five nets, two long trunk nets of ``clk_pix`` (0.83 ns) and three frame-tracker outputs (0.76 ns).
-* One ``clk_pix`` port register, ``pixel_reset_sync/second_stage_q``, stands 0.559 ns after the mean arrival at ss, against 0.5 ns. The port budgets count from that mean.
-* 220 of the 570 trunk nets have wire below met3 beyond their pins' access. Their width is met.
+* Hold at ff misses on 1 path, from ``update/out_offset[10]`` into ``ref_even/write_data_q[10]``, by 0.021 ns. Hold at ss and tt is met.
+* Data slew at ss exceeds 0.75 ns on 15 pins, the far loads of two long trunk nets of ``clk_pix`` (0.867 ns worst).
+* Two ``clk_pix`` port registers stand more than 0.5 ns after the mean arrival at ss, the worst ``pixel_reset_sync/second_stage_q`` at 0.651 ns. The port budgets count from that mean.
+* 188 of the 587 trunk nets have wire below met3 beyond their pins' access. Their width is met.
 * We deliver a model at ss only. Hold at the chip's fast corner needs a model at ff, written the same way with the min-RC parasitics.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.

@@ -167,3 +167,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 0
      - 0
      - 3,043.8 x 1,901.3
+   * - r16
+     - c84ce8f, clean clone
+     - release run: tree split up to twelve rounds, ECO hold margin 0.08 ns, buffers on constant and largest-size nets
+     - GDS, sign-off and hand-off
+     - +0.123
+     - 0.00
+     - -0.021
+     - 0
+     - 0
+     - 3,043.8 x 1,901.3
