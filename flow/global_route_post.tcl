@@ -65,19 +65,28 @@ puts "Released $released macro pin nets for antenna repair"
 set ruled {}
 foreach net $trunk_nets {
   if { [$net getNonDefaultRule] ne "NULL" } {
-    lappend ruled [list $net [$net getNonDefaultRule]]
+    lappend ruled [list [$net getName] [$net getNonDefaultRule]]
     $net setNonDefaultRule NULL
   }
 }
 # The few gcells at the macro pins that the first route leaves overflowing
 # stopped antenna repair with GRT-0232 in r18, so it allows them too.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+
+# DETOURED TRUNK NETS
+# They are routed again last, while the rule is still off, since with the
+# rule on they take the same detours again. Their guides then run straight
+# through gcells that the signals fill, and the detailed router, which
+# applies the rule, clears those edges (trial on r18's tree: 51 nets, no
+# trunk net over 1 mm beyond its pins' box, from 9).
+source [file join [file dirname [info script]] trunk_guides.tcl]
+reroute_detoured_trunks $trunk_nets
+lassign [clock_network {clk_pix clk_apb}] trunk_nets leaf_nets
 foreach entry $ruled {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
+  lassign $entry name rule
+  [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
 }
 puts "Trunk rule off [llength $ruled] nets during antenna repair"
-source [file join [file dirname [info script]] trunk_guides.tcl]
 lift_trunk_guides $trunk_nets
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED

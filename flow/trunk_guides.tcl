@@ -136,3 +136,73 @@ proc lift_trunk_guides { nets } {
   puts [format "Lifted %.0f um of met1 and met2 guides on %d trunk nets to met3 and met4" \
     [expr { $lifted_length / double([$block getDbUnitsPerMicron]) }] $lifted_nets]
 }
+
+# DETOURED TRUNK NETS
+# The incremental routes of repair and antenna repair reroute the nets that
+# cross the few overflowing edges at the macro pins, on a map that is full by
+# then. In r18 that took clock_clone_45_net from 897 um after the first route
+# to 3.7 mm around the tile macros, and its leaf buffer to 0.955 ns at ss.
+# Trunk nets whose guides run well beyond their pins' box are replaced by
+# new nets of the same name and connections, which the next incremental
+# route routes after every signal net. A net merely marked dirty is not
+# routed again while its pins stay where they are.
+proc guide_length { net } {
+  set length 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    incr length [expr { max([$box dx], [$box dy]) - min([$box dx], [$box dy]) }]
+  }
+  return [expr { $length / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc bounding_length { net } {
+  set box [$net getTermBBox]
+  return [expr { ([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc renew_net { net } {
+  set block [ord::get_db_block]
+  set name [$net getName]
+  set rule [$net getNonDefaultRule]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  $net rename "${name}_detoured"
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType $type
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  if { $rule ne "NULL" } {
+    $fresh setNonDefaultRule $rule
+  }
+  odb::dbNet_destroy $net
+}
+
+proc reroute_detoured_trunks { nets } {
+  set detoured {}
+  set before 0
+  foreach net $nets {
+    set length [guide_length $net]
+    if { $length > 1.25 * [bounding_length $net] + 100 } {
+      lappend detoured [$net getName]
+      set before [expr { $before + $length }]
+    }
+  }
+  if { ![llength $detoured] } {
+    puts "No detoured trunk nets"
+    return
+  }
+  global_route -start_incremental
+  foreach name $detoured {
+    renew_net [[ord::get_db_block] findNet $name]
+  }
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_trunks.rpt
+  set after 0
+  foreach name $detoured {
+    set after [expr { $after + [guide_length [[ord::get_db_block] findNet $name]] }]
+  }
+  puts [format "Routed %d detoured trunk nets again, guides %.0f um before and %.0f um after" \
+    [llength $detoured] $before $after]
+}
