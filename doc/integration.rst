@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r18, the release run, on whose final database the views were built. The block is not signed off. Its misses are listed at the end.
+Every figure below comes from run r20, the release run, on whose final database the views were built. The sign-off command passes the block. One target of our own, the trunk layers, is missed and listed at the end.
 
 Outline and pins
 ----------------
@@ -178,7 +178,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers of r12 saw ``clk_pix`` 6.51 to 8.03 ns after it reached its pin, and in r18 the sign-off command gives their mean arrival at ss with derates as 7.10 ns. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers of r12 saw ``clk_pix`` 6.51 to 8.03 ns after it reached its pin, and in r20 the sign-off command gives the port registers' mean arrival at ss with derates as 7.09 ns. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r18.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r20.
 
 .. list-table::
    :header-rows: 1
@@ -362,16 +362,16 @@ Hand-off views
      - Size
    * - ``transom_nuc.gds``
      - layout with the SRAM layouts, copied from the flow's GDS
-     - 128 MB
+     - 126 MB
    * - ``transom_nuc.lef``
      - abstract with the outline, 376 signal pins, met5 supply pins and obstructions on li1 to met4
      - 78 kB
    * - ``transom_nuc_ss_100C_1v60.lib``
      - timing model at ss in ``func``, late view
-     - 278 kB
+     - 272 kB
    * - ``transom_nuc_ss_100C_1v60_early.lib``
      - the same, early view
-     - 278 kB
+     - 272 kB
    * - ``transom_nuc.v``
      - netlist without supplies, with logic, macros and antenna diodes
      - 10 MB
@@ -380,13 +380,13 @@ Hand-off views
      - 18 MB
    * - ``transom_nuc_max.spef``, ``_nom``, ``_min``
      - parasitics from the kit's max, nominal and min RC rules, for ss, tt and ff
-     - 70 to 71 MB each
+     - 68 to 70 MB each
    * - ``transom_nuc_flow.spef``
      - the flow's own parasitics, from its single-corner rules
-     - 69 MB
+     - 68 MB
    * - ``transom_nuc.func.sdc``, ``transom_nuc.shift.sdc``
      - constraints of each mode, self-contained
-     - 197 kB each
+     - 193 kB each
    * - ``transom_nuc_trunk_report.txt``
      - each clock trunk net with its length by layer and its narrowest wire
      - 55 kB
@@ -408,7 +408,7 @@ The model was written in a session that knew the slow corner alone, with the max
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist without supplies keeps the 1,947 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
+The netlist without supplies keeps the 2,035 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -426,14 +426,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (the SRAMs' 89.0 mW of the 156.9 mW come from their typical power tables) and the IR drop that follows from it.
+* The power (160.2 mW in r20, of which the SRAMs' share comes from their typical power tables, 89.0 mW of 156.9 mW in r16) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r18 is below, in ns.
+``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r20 is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -447,128 +447,128 @@ Release check
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - -2.389
-     - -2.389
-     - -2.389
+     - -2.396
+     - -2.396
+     - -2.396
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 5.446
-     - 5.446
-     - 5.446
+     - 5.452
+     - 5.452
+     - 5.452
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -1.993
-     - -1.993
-     - -1.993
+     - -2.091
+     - -2.091
+     - -2.091
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 4.829
-     - 4.829
-     - 4.829
+     - 4.865
+     - 4.865
+     - 4.865
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - -2.896
-     - -2.896
-     - -2.896
+     - -2.922
+     - -2.922
+     - -2.922
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 5.562
-     - 5.562
-     - 5.562
+     - 5.585
+     - 5.585
+     - 5.585
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - -1.098
-     - -1.098
-     - -1.098
+     - -1.075
+     - -1.075
+     - -1.075
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 5.982
-     - 5.982
-     - 5.982
+     - 5.975
+     - 5.975
+     - 5.975
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - 0.729
-     - 0.729
-     - 0.729
+     - 0.744
+     - 0.744
+     - 0.744
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - 0.452
-     - 0.452
-     - 0.452
+     - 0.429
+     - 0.429
+     - 0.429
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 8.670
-     - 8.670
-     - 8.670
+     - 8.652
+     - 8.652
+     - 8.652
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 7.197
-     - 7.197
-     - 7.197
+     - 7.182
+     - 7.182
+     - 7.182
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 9.186
-     - 9.186
-     - 9.186
+     - 9.180
+     - 9.180
+     - 9.180
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 7.667
-     - 7.667
-     - 7.667
-     - 0.000
+     - 7.662
+     - 7.661
+     - 7.661
+     - -0.001
    * - ``s_raw_tready``
      - clock to output, max
-     - 8.977
-     - 8.976
-     - 8.976
+     - 8.993
+     - 8.992
+     - 8.992
      - -0.001
    * - ``s_raw_tready``
      - clock to output, min
-     - 7.496
-     - 7.495
-     - 7.495
+     - 7.510
+     - 7.510
+     - 7.510
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 9.418
-     - 9.418
-     - 9.418
+     - 9.407
+     - 9.407
+     - 9.407
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 7.843
-     - 7.842
-     - 7.842
+     - 7.834
+     - 7.833
+     - 7.833
      - -0.001
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 4.104
-     - 4.103
-     - 4.103
+     - 4.090
+     - 4.090
+     - 4.090
      - -0.001
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 3.405
-     - 3.404
-     - 3.404
+     - 3.393
+     - 3.392
+     - 3.392
      - -0.001
 
-The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.074 ns and a worst hold slack of +0.314 ns, and the ``shift`` constraints +2.852 ns and +0.314 ns. The sign-off command, with its own extraction, gives +0.087 ns and +0.314 ns for ``func`` at ss. We have not traced the 13 ps of setup between the two.
+The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.168 ns and a worst hold slack of +0.324 ns, and the ``shift`` constraints +2.886 ns and +0.324 ns. The sign-off command, with its own extraction, gives the same +0.168 ns and +0.324 ns for ``func`` at ss.
 
-Results of r18
+Results of r20
 --------------
 
 .. list-table::
@@ -577,28 +577,28 @@ Results of r18
 
    * - Figure
      - Limit
-     - r18
+     - r20
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.087, +3.128, +4.178
+     - +0.168, +3.125, +4.177
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
-     - +2.852, +4.528, +5.152
+     - +2.886, +4.541, +5.153
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - +0.314, +0.134, +0.070
+     - +0.324, +0.138, +0.062
    * - data slew at ss
      - 0.75 ns
-     - 2 pins over on one trunk net, 0.955 ns worst
+     - met, 0.455 ns worst
    * - ``clk_pix`` port registers from the mean at ss
      - 0.5 ns
-     - all within, 0.459 ns worst
+     - all within, 0.463 ns worst
    * - clock slew
      - 0.40 ns, 150 ps at tt
-     - met
+     - met, 128 ps worst at tt
    * - power at the workload, tt (mW)
      - none
-     - 160.4
+     - 160.2
    * - static IR drop, worst rail
      - 2% each
      - 0.052%
@@ -607,7 +607,7 @@ Results of r18
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - width met on the 584 trunk nets below the clock ports, 266 with wire below met3 beyond pin access, the two clock port nets without the rule, no leaf net with the rule
+     - width met on the 584 trunk nets below the clock ports, 283 with wire below met3 beyond pin access, the two clock port nets without the rule, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
      - 9,667 flops, no mismatch
@@ -617,10 +617,9 @@ The slacks are the sign-off command's, extracted afresh and timed one corner at 
 Open items
 ----------
 
-The views were built and checked on r18, the release run. The block is not signed off, and goes out with these misses, each in the project's pending list with its cause and the attempts made.
+The views were built and checked on r20, the release run, which the sign-off command passes. The block goes out with these open items.
 
-* Data slew at ss exceeds 0.75 ns on 2 pins of one trunk net of ``clk_pix``, ``clock_clone_45_net``, which detours 3.9 mm around a macro row (0.955 ns at ``clkbuf_leaf_10_clk_pix_regs/A``). Setup, hold, the clock pins' slew and the port registers' skew are met.
-* 266 of the 586 trunk nets have wire below met3 beyond their pins' access, and the two clock port nets carry no rule. Their width is met.
+* 283 of the 586 trunk nets have wire below met3 beyond their pins' access, mostly short jogs of the detailed router, and the two clock port nets carry no rule. Their width is met. The item is in the project's pending list with its cause and the attempts made.
 * We deliver a model at ss only. Hold at the chip's fast corner needs a model at ff, written the same way with the min-RC parasitics.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.

@@ -207,3 +207,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - not run
      - not run
      - 3,043.8 x 1,901.3
+   * - r20
+     - 305fd8e, clean clone; 0e19467 for the second sign-off run
+     - release run: detoured trunk nets routed again at the end of global route
+     - GDS, sign-off and hand-off, SIGNOFF PASS
+     - +0.168
+     - 0.00
+     - +0.062
+     - 115 (cleared in detailed route)
+     - 0
+     - 3,043.8 x 1,901.3
