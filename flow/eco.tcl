@@ -187,10 +187,31 @@ foreach entry $top_size_nets {
     if {[llength $stronger]} {
         replace_cell [$inst getName] [lindex $stronger end]
     }
-    insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
-        -location [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] \
-        -buffer_name eco_slew -net_name eco_slew_net
-    puts [format "Buffered the %d loads of %s (%.3f ns) behind %s" [llength $loads] $name $worst [[$inst getMaster] getName]]
+    # A buffer at the driver alone drove 837 um of wire to a load 600 um
+    # away in r22 and stood at 0.82 ns. Far loads therefore take a chain,
+    # one buffer at the driver and one every 300 um towards their centre.
+    lassign [lmap dbu [$inst getLocation] {ord::dbu_to_microns $dbu}] driver_x driver_y
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $loads {
+        set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+        set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set load_x [expr {$load_x + $pin_x / [llength $loads]}]
+        set load_y [expr {$load_y + $pin_y / [llength $loads]}]
+    }
+    set distance [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set stages [expr {max(1, int(ceil($distance / 300.0)))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set fraction [expr {double($stage) / $stages}]
+        insert_buffer -load_pins $loads -buffer_cell sky130_fd_sc_hd__buf_4 \
+            -location [list [expr {$driver_x + $fraction * ($load_x - $driver_x)}] \
+                [expr {$driver_y + $fraction * ($load_y - $driver_y)}]] \
+            -buffer_name eco_slew -net_name eco_slew_net
+        set loads [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==input"]
+    }
+    puts [format "Buffered the %d loads of %s (%.3f ns, %.0f um away) behind %s with %d buffers" \
+        [llength $loads] $name $worst $distance [[$inst getMaster] getName] $stages]
     incr buffered
 }
 puts "Buffered $buffered nets whose driver has no larger size"
