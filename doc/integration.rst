@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r20, the release run, on whose final database the views were built. The sign-off command passes the block. One target of our own, the trunk layers, is missed and listed at the end.
+Every figure below comes from run r23, the release run of release 1.3, on whose final database the views were built. The sign-off command passes the block with its release bars. Two targets of our own, the trunk layers and the tree's skew over all registers, are missed and listed at the end.
 
 Outline and pins
 ----------------
@@ -147,7 +147,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feed the SRAMs' `
 
 ``VDD`` and ``VSS`` straps alternate every 13.6 um, so 12.0 um of met5 lies free between two straps. The chip's grid joins the block on met5, either with straps of its own laid over the block's pins or from the east and west sides, where every strap ends at the core edge, 10.1 um and 10.4 um inside the die. Met4 inside the block carries the vertical half of its grid and is not a pin.
 
-At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 160.2 mW at tt, 1.80 V, 25 C in r20, or 89 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 32.5 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
+At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 154.6 mW at tt, 1.80 V, 25 C in r23, or 86 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 27.4 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a buffer beside the pin, which drives the tree's root. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the registers of r12 saw ``clk_pix`` 6.51 to 8.03 ns after it reached its pin, and in r20 the sign-off command gives the port registers' mean arrival at ss with derates as 7.09 ns. Every input therefore has a large hold requirement and every output a long clock-to-output at the pin (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's port path. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the timing model gives the insertion delays beside them. In r23 the sign-off command gives the ``clk_pix`` port registers' mean arrival at ss with derates as 3.04 ns. Every input therefore has a hold requirement and every output a clock-to-output at the pin that include the insertion delay (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ Each clock pin drives a buffer beside the pin, which drives the tree's root. At 
      - Capacitance at ss (fF)
      - Insertion at ss, model, min to max (ns)
    * - ``clk_pix``
-     - 9.6
-     - 6.51 to 8.03
+     - 42.6
+     - 2.61 to 3.25
    * - ``clk_apb``
-     - 10.0
-     - 1.96 to 2.04
+     - 42.7
+     - 1.20 to 1.39
 
 Resets
 ~~~~~~
@@ -351,7 +351,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r20.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r23.
 
 .. list-table::
    :header-rows: 1
@@ -365,31 +365,31 @@ Hand-off views
      - 126 MB
    * - ``transom_nuc.lef``
      - abstract with the outline, 376 signal pins, met5 supply pins and obstructions on li1 to met4
-     - 78 kB
+     - 76 kB
    * - ``transom_nuc_ss_100C_1v60.lib``
      - timing model at ss in ``func``, late view
-     - 272 kB
+     - 271 kB
    * - ``transom_nuc_ss_100C_1v60_early.lib``
      - the same, early view
-     - 272 kB
+     - 271 kB
    * - ``transom_nuc.v``
      - netlist without supplies, with logic, macros and antenna diodes
      - 10 MB
    * - ``transom_nuc_pg.v``
      - netlist with ``VDD`` and ``VSS``, every cell but fill, for LVS
-     - 18 MB
+     - 17 MB
    * - ``transom_nuc_max.spef``, ``_nom``, ``_min``
      - parasitics from the kit's max, nominal and min RC rules, for ss, tt and ff
      - 68 to 70 MB each
    * - ``transom_nuc_flow.spef``
      - the flow's own parasitics, from its single-corner rules
-     - 68 MB
+     - 69 MB
    * - ``transom_nuc.func.sdc``, ``transom_nuc.shift.sdc``
      - constraints of each mode, self-contained
-     - 193 kB each
+     - 192 kB each
    * - ``transom_nuc_trunk_report.txt``
      - each clock trunk net with its length by layer and its narrowest wire
-     - 55 kB
+     - 51 kB
 
 The flow's GDS already holds the nine SRAM layouts, so the hand-off copies it. We counted their geometry against the kit's layouts cell by cell. Ten leaf cells that both SRAM layouts define carry their shapes twice, because the flow merged both kit files, and the two copies coincide exactly.
 
@@ -408,7 +408,7 @@ The model was written in a session that knew the slow corner alone, with the max
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist without supplies keeps the 2,035 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
+The netlist without supplies keeps the 2,144 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -426,14 +426,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (160.2 mW in r20, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
+* The power (154.6 mW in r23, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r20 is below, in ns.
+``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r23 is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -447,128 +447,128 @@ Release check
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - -2.396
-     - -2.396
-     - -2.396
+     - 0.332
+     - 0.332
+     - 0.332
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 5.452
-     - 5.452
-     - 5.452
+     - 1.669
+     - 1.669
+     - 1.669
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -2.091
-     - -2.091
-     - -2.091
+     - 0.615
+     - 0.615
+     - 0.615
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 4.865
-     - 4.865
-     - 4.865
+     - 1.335
+     - 1.335
+     - 1.335
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - -2.922
-     - -2.922
-     - -2.922
+     - 0.663
+     - 0.663
+     - 0.663
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 5.585
-     - 5.585
-     - 5.585
+     - 1.272
+     - 1.272
+     - 1.272
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - -1.075
-     - -1.075
-     - -1.075
+     - 2.552
+     - 2.552
+     - 2.552
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 5.975
-     - 5.975
-     - 5.975
+     - 1.882
+     - 1.882
+     - 1.882
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - 0.744
-     - 0.744
-     - 0.744
+     - 1.264
+     - 1.264
+     - 1.264
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - 0.429
-     - 0.429
-     - 0.429
+     - -0.163
+     - -0.163
+     - -0.163
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 8.652
-     - 8.652
-     - 8.652
+     - 4.590
+     - 4.590
+     - 4.590
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 7.182
-     - 7.182
-     - 7.182
+     - 3.789
+     - 3.789
+     - 3.789
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 9.180
-     - 9.180
-     - 9.180
+     - 4.989
+     - 4.989
+     - 4.989
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 7.662
-     - 7.661
-     - 7.661
-     - -0.001
+     - 4.159
+     - 4.159
+     - 4.159
+     - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 8.993
-     - 8.992
-     - 8.992
-     - -0.001
+     - 4.947
+     - 4.947
+     - 4.947
+     - 0.000
    * - ``s_raw_tready``
      - clock to output, min
-     - 7.510
-     - 7.510
-     - 7.510
+     - 4.136
+     - 4.135
+     - 4.135
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 9.407
-     - 9.407
-     - 9.407
+     - 5.002
+     - 5.002
+     - 5.002
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 7.834
-     - 7.833
-     - 7.833
-     - -0.001
+     - 4.157
+     - 4.157
+     - 4.157
+     - 0.000
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 4.090
-     - 4.090
-     - 4.090
-     - -0.001
+     - 3.298
+     - 3.297
+     - 3.297
+     - 0.000
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 3.393
-     - 3.392
-     - 3.392
+     - 2.731
+     - 2.730
+     - 2.730
      - -0.001
 
-The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.168 ns and a worst hold slack of +0.324 ns, and the ``shift`` constraints +2.886 ns and +0.324 ns. The sign-off command, with its own extraction, gives the same +0.168 ns and +0.324 ns for ``func`` at ss.
+The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.214 ns and a worst hold slack of +0.305 ns, and the ``shift`` constraints +2.822 ns and +0.424 ns. The sign-off command, with its own extraction, gives the same +0.214 ns and +0.305 ns for ``func`` at ss.
 
-Results of r20
+Results of r23
 --------------
 
 .. list-table::
@@ -577,28 +577,28 @@ Results of r20
 
    * - Figure
      - Limit
-     - r20
+     - r23
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.168, +3.125, +4.177
+     - +0.214, +3.784, +4.607
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
-     - +2.886, +4.541, +5.153
+     - +2.822, +4.514, +5.142
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - +0.324, +0.138, +0.062
+     - +0.305, +0.156, +0.068
    * - data slew at ss
      - 0.75 ns
-     - met, 0.455 ns worst
+     - met, 0.421 ns worst
    * - ``clk_pix`` port registers from the mean at ss
      - 0.5 ns
-     - all within, 0.463 ns worst
+     - all within, 0.332 ns worst
    * - clock slew
      - 0.40 ns, 150 ps at tt
-     - met, 128 ps worst at tt
+     - met, 111 ps worst at tt
    * - power at the workload, tt (mW)
      - none
-     - 160.2
+     - 154.6
    * - static IR drop, worst rail
      - 2% each
      - 0.052%
@@ -607,19 +607,26 @@ Results of r20
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - width met on the 584 trunk nets below the clock ports, 283 with wire below met3 beyond pin access, the two clock port nets without the rule, no leaf net with the rule
+     - width met on the 454 trunk nets below the clock ports, 317 with wire below met3 beyond pin access, the two clock port nets without the rule, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
      - 9,667 flops, no mismatch
+   * - ``clk_pix`` insertion at ss, registers and macro pins (figures script)
+     - 3.5 ns
+     - 2.63 to 3.21 ns
+   * - ``clk_pix`` skew at ss, registers and macro pins (figures script)
+     - 0.5 ns
+     - 0.576 ns, missed
 
 The slacks are the sign-off command's, extracted afresh and timed one corner at a time in each mode with the grade's derates. Those through the SRAMs are estimates.
 
 Open items
 ----------
 
-The views were built and checked on r20, the release run, which the sign-off command passes. The block goes out with these open items.
+The views were built and checked on r23, the release run, which the sign-off command passes with its release bars. The block goes out with these open items.
 
-* 283 of the 586 trunk nets have wire below met3 beyond their pins' access, mostly short jogs of the detailed router, and the two clock port nets carry no rule. Their width is met. The item is in the project's pending list with its cause and the attempts made.
+* 317 of the 454 trunk nets below the clock ports have wire below met3 beyond their pins' access, mostly short jogs of the detailed router, and the two clock port nets carry no rule. Their width is met. The item is in the project's pending list with its cause and the attempts made.
+* The skew of ``clk_pix`` over all registers and macro pins is 0.576 ns at ss, against the specification's target of 0.5 ns. Every port register is within 0.332 ns of the mean, so the port budgets hold. The item is in the pending list with its three attempts.
 * We deliver a model at ss only. Hold at the chip's fast corner needs a model at ff, written the same way with the min-RC parasitics.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.

@@ -413,21 +413,26 @@ Expected and measured
      - r20 tree builder
      - r21 own tree
      - r22 with balance
+     - r23 release
    * - ``clk_pix`` insertion
      - 6.40 to 7.58 ns
      - 2.66 to 3.22 ns
      - 2.64 to 3.22 ns
+     - 2.63 to 3.21 ns
    * - ``clk_pix`` skew, registers and macro pins
      - 1.18 ns
      - 0.565 ns
      - 0.575 ns
+     - 0.576 ns
    * - macro pins from the register mean
      -
      - -0.06 to +0.23 ns
      - -0.14 to +0.24 ns
+     - -0.14 to +0.24 ns
    * - trunk nets
      - 586
      - 362
+     - 452
      - 452
 
 The run records give the rest. Insertion meets its target of 3.5 ns and the skew misses 0.5 ns, as the pending list says.

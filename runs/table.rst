@@ -237,3 +237,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 9 (cleared in detailed route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r23
+     - 9b8ea09, record 58664a3
+     - release run: far ECO slew loads take a chain of buffers towards them
+     - GDS, sign-off with release bars and hand-off, SIGNOFF PASS
+     - +0.214
+     - 0.00
+     - +0.068
+     - 9 (cleared in detailed route)
+     - 0
+     - 3,043.8 x 1,901.3
