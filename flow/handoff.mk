@@ -17,6 +17,8 @@ HANDOFF_VIEWS = \
 	$(HANDOFF)/$(DESIGN).lef \
 	$(HANDOFF)/$(DESIGN)_ss_100C_1v60.lib \
 	$(HANDOFF)/$(DESIGN)_ss_100C_1v60_early.lib \
+	$(HANDOFF)/$(DESIGN)_ff_n40C_1v95.lib \
+	$(HANDOFF)/$(DESIGN)_ff_n40C_1v95_early.lib \
 	$(HANDOFF)/$(DESIGN).v \
 	$(HANDOFF)/$(DESIGN)_pg.v \
 	$(HANDOFF)/$(DESIGN)_flow.spef \
@@ -82,13 +84,21 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_DB) flow/handoff_parasitics.tcl
 	mv $@.partial $@
 
 # TIMING MODEL
-$(HANDOFF)/$(DESIGN)_ss_100C_1v60.lib $(HANDOFF)/$(DESIGN)_ss_100C_1v60_early.lib &: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_max.spef \
+# One model for each corner, each written in a session of its own with the
+# parasitics of its RC corner, max for ss and min for ff.
+SPEF_ss_100C_1v60 = max
+SPEF_ff_n40C_1v95 = min
+
+define timing_model
+$(HANDOFF)/$(DESIGN)_$(1).lib $(HANDOFF)/$(DESIGN)_$(1)_early.lib &: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_$(SPEF_$(1)).spef \
 		flow/handoff_timing.tcl flow/handoff_liberty.py constraints/$(DESIGN).sdc $(GRADE)/grade.tcl signoff/$(DESIGN).toml
-	$(call handoff_step,timing_model,HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_max.spef HANDOFF_SDC=constraints/$(DESIGN).sdc GRADE_DIR=$(GRADE) HANDOFF_WORK=$(HANDOFF_WORK) $(OPENROAD_RUN) flow/handoff_timing.tcl)
-	$(call handoff_step,liberty,python3 flow/handoff_liberty.py $(HANDOFF_WORK)/model_raw.lib --arcs $(HANDOFF_WORK)/model_arcs.txt --late $(HANDOFF_WORK)/model_late.lib --early $(HANDOFF_WORK)/model_early.lib --grade $(GRADE)/grade.tcl --config signoff/$(DESIGN).toml)
-	@grep handoff $(HANDOFF_LOGS)/timing_model.log $(HANDOFF_LOGS)/liberty.log
-	mv $(HANDOFF_WORK)/model_late.lib $(HANDOFF)/$(DESIGN)_ss_100C_1v60.lib
-	mv $(HANDOFF_WORK)/model_early.lib $(HANDOFF)/$(DESIGN)_ss_100C_1v60_early.lib
+	$$(call handoff_step,timing_model_$(1),HANDOFF_CORNER=$(1) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF)/$(DESIGN)_$(SPEF_$(1)).spef HANDOFF_SDC=constraints/$(DESIGN).sdc GRADE_DIR=$(GRADE) HANDOFF_WORK=$(HANDOFF_WORK) $(OPENROAD_RUN) flow/handoff_timing.tcl)
+	$$(call handoff_step,liberty_$(1),python3 flow/handoff_liberty.py $(HANDOFF_WORK)/model_raw_$(1).lib --arcs $(HANDOFF_WORK)/model_arcs_$(1).txt --late $(HANDOFF_WORK)/model_late_$(1).lib --early $(HANDOFF_WORK)/model_early_$(1).lib --grade $(GRADE)/grade.tcl --config signoff/$(DESIGN).toml --corner $(1) --parasitics $(SPEF_$(1))-RC)
+	@grep handoff $(HANDOFF_LOGS)/timing_model_$(1).log $(HANDOFF_LOGS)/liberty_$(1).log
+	mv $(HANDOFF_WORK)/model_late_$(1).lib $(HANDOFF)/$(DESIGN)_$(1).lib
+	mv $(HANDOFF_WORK)/model_early_$(1).lib $(HANDOFF)/$(DESIGN)_$(1)_early.lib
+endef
+$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(eval $(call timing_model,$(corner))))
 
 # CONSTRAINTS BY MODE
 $(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_DB) $(HANDOFF)/$(DESIGN)_max.spef $(HANDOFF)/$(DESIGN)_min.spef \
@@ -117,12 +127,18 @@ $(HANDOFF)/$(DESIGN)_trunk_report.txt: $(HANDOFF_DB) flow/trunk_report.py
 handoff-check: handoff
 	@rm -rf $(HANDOFF_CHECK)
 	@mkdir -p $(HANDOFF_CHECK)
-	$(call handoff_step,check_block,CHECK_STEP=block CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
-	$(call handoff_step,check_model_sta,CHECK_STEP=model CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
-	$(call handoff_step,check_model_openroad,CHECK_STEP=model CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(OPENROAD_RUN) flow/handoff_check.tcl)
-	$(call handoff_step,check_func,CHECK_STEP=func CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
-	$(call handoff_step,check_shift,CHECK_STEP=shift CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
-	@grep -h -E 'handoff_check: (abstract|model read|mode )' $(HANDOFF_LOGS)/check_model_sta.log \
-		$(HANDOFF_LOGS)/check_model_openroad.log $(HANDOFF_LOGS)/check_func.log $(HANDOFF_LOGS)/check_shift.log
-	$(call handoff_step,check_compare,CHECK_STEP=compare CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
-	@sed -n '/^port /,$$p' $(HANDOFF_LOGS)/check_compare.log
+	$(call handoff_step,check_func,CHECK_STEP=func CHECK_CORNER=ss_100C_1v60 CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
+	$(call handoff_step,check_shift,CHECK_STEP=shift CHECK_CORNER=ss_100C_1v60 CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		$(MAKE) --no-print-directory handoff-check-corner CHECK_CORNER=$$corner || exit 1; \
+	done
+	@grep -h -E 'handoff_check: (mode )' $(HANDOFF_LOGS)/check_func.log $(HANDOFF_LOGS)/check_shift.log
+
+.PHONY: handoff-check-corner
+handoff-check-corner:
+	$(call handoff_step,check_block_$(CHECK_CORNER),CHECK_STEP=block CHECK_CORNER=$(CHECK_CORNER) CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
+	$(call handoff_step,check_model_sta_$(CHECK_CORNER),CHECK_STEP=model CHECK_CORNER=$(CHECK_CORNER) CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
+	$(call handoff_step,check_model_openroad_$(CHECK_CORNER),CHECK_STEP=model CHECK_CORNER=$(CHECK_CORNER) CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(OPENROAD_RUN) flow/handoff_check.tcl)
+	@grep -h -E 'handoff_check: (abstract|model at)' $(HANDOFF_LOGS)/check_model_sta_$(CHECK_CORNER).log $(HANDOFF_LOGS)/check_model_openroad_$(CHECK_CORNER).log
+	$(call handoff_step,check_compare_$(CHECK_CORNER),CHECK_STEP=compare CHECK_CORNER=$(CHECK_CORNER) CHECK_WORK=$(HANDOFF_CHECK) HANDOFF_DIR=$(HANDOFF) GRADE_DIR=$(GRADE) $(STA) -no_init -exit -threads 1 flow/handoff_check.tcl)
+	@sed -n '/^port /,$$p' $(HANDOFF_LOGS)/check_compare_$(CHECK_CORNER).log

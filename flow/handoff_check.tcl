@@ -1,10 +1,21 @@
+proc fail {message} {
+    puts "handoff_check: ERROR $message"
+    exit 1
+}
+
 set step $::env(CHECK_STEP)
 set handoff $::env(HANDOFF_DIR)
 set work $::env(CHECK_WORK)
 set tool [expr {[info commands ord::get_db] ne "" ? "openroad" : "sta"}]
-set late_model $handoff/transom_nuc_ss_100C_1v60.lib
-set early_model $handoff/transom_nuc_ss_100C_1v60_early.lib
-set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner $::env(CHECK_CORNER)
+set late_model $handoff/transom_nuc_$corner.lib
+set early_model $handoff/transom_nuc_${corner}_early.lib
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+array set rc_corner {ss_100C_1v60 max ff_n40C_1v95 min}
+if {![info exists rc_corner($corner)]} {
+    fail "no RC corner for $corner"
+}
+set parasitics $handoff/transom_nuc_$rc_corner($corner).spef
 
 # PORT PATHS
 # One path of each interface and clock
@@ -24,11 +35,6 @@ set outputs {
 }
 # A model and the block should agree to within this, in ns.
 set tolerance 0.010
-
-proc fail {message} {
-    puts "handoff_check: ERROR $message"
-    exit 1
-}
 
 proc read_text {path} {
     if {![file exists $path]} {
@@ -93,8 +99,8 @@ proc measure {out} {
 }
 
 # BLOCK
-# The block's own timing at ss, from the hand-off netlist and max-RC
-# parasitics, with the grade's derates and the func case analysis.
+# The block's own timing at the corner, from the hand-off netlist and the
+# corner's parasitics, with the grade's derates and the func case analysis.
 if {$step eq "block"} {
     read_liberty $cells
     foreach file [glob $::env(GRADE_DIR)/sky130_sram_*.lib] {
@@ -105,7 +111,7 @@ if {$step eq "block"} {
     # The port loads go in before the parasitics, which are reduced with the
     # loads in force when they are read.
     constrain
-    read_spef $handoff/transom_nuc_max.spef
+    read_spef $parasitics
     log_begin $work/annotation.log
     report_parasitic_annotation
     log_end
@@ -114,14 +120,14 @@ if {$step eq "block"} {
     }
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     source $::env(GRADE_DIR)/grade.tcl
-    foreach row [measure $work/block.txt] {
+    foreach row [measure $work/block_$corner.txt] {
         puts [format "handoff_check: block %-18s %-22s %8.3f ns" {*}$row]
     }
 }
 
 # MODE CONSTRAINTS
 # Each mode's constraints are read alone on the hand-off netlist and
-# parasitics at ss. They must load without a warning, since a name that
+# parasitics at the corner. They must load without a warning, since a name that
 # matches nothing is only a warning to the timer.
 if {$step in {func shift}} {
     read_liberty $cells
@@ -130,7 +136,7 @@ if {$step in {func shift}} {
     }
     read_verilog $handoff/transom_nuc.v
     link_design transom_nuc
-    read_spef $handoff/transom_nuc_max.spef
+    read_spef $parasitics
     log_begin $work/$step.sdc.log
     read_sdc $handoff/transom_nuc.$step.sdc
     log_end
@@ -138,8 +144,8 @@ if {$step in {func shift}} {
     if {[llength $warnings]} {
         fail "[llength $warnings] warnings reading the $step constraints, first [lindex $warnings 0]"
     }
-    puts [format "handoff_check: mode %s at ss, worst setup slack %.3f ns, worst hold slack %.3f ns" \
-        $step [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts [format "handoff_check: mode %s at %s, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+        $step $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
 # MODEL
@@ -163,7 +169,7 @@ if {$step eq "model"} {
     if {[llength $names] < 2} {
         fail "no ports in the header of $handoff/transom_nuc.v"
     }
-    set wrapper $work/wrapper_$tool.v
+    set wrapper $work/wrapper_${tool}_$corner.v
     set channel [open $wrapper w]
     puts $channel "module handoff_top ([join $names {, }]);"
     puts $channel [join $declarations \n]
@@ -198,9 +204,9 @@ if {$step eq "model"} {
     if {![llength $cell]} {
         fail "no cell transom_nuc in $late_model"
     }
-    puts "handoff_check: model read in $tool, [llength [get_lib_pins -of_objects $cell]] pins"
+    puts "handoff_check: model at $corner read in $tool, [llength [get_lib_pins -of_objects $cell]] pins"
     constrain
-    foreach row [measure $work/model_$tool.txt] {
+    foreach row [measure $work/model_${tool}_$corner.txt] {
         puts [format "handoff_check: model %-18s %-22s %8.3f ns" {*}$row]
     }
 }
@@ -208,7 +214,7 @@ if {$step eq "model"} {
 # COMPARISON
 if {$step eq "compare"} {
     foreach name {block model_sta model_openroad} {
-        set table($name) [split [string trim [read_text $work/$name.txt]] \n]
+        set table($name) [split [string trim [read_text $work/${name}_$corner.txt]] \n]
     }
     if {[llength $table(block)] != [llength $table(model_sta)] || [llength $table(block)] != [llength $table(model_openroad)]} {
         fail "the tables differ in length"
@@ -223,7 +229,7 @@ if {$step eq "compare"} {
         set worst [expr {max($worst, abs($difference), abs($openroad - $block))}]
         puts [format "%-18s %-22s %8.3f %8.3f %8.3f %+8.3f" $port $arc $block $sta $openroad $difference]
     }
-    puts [format "handoff_check: largest difference %.3f ns, tolerance %.3f ns" $worst $tolerance]
+    puts [format "handoff_check: largest difference at %s %.3f ns, tolerance %.3f ns" $corner $worst $tolerance]
     if {$worst > $tolerance} {
         fail "the model differs from the block by more than $tolerance ns"
     }

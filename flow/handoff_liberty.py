@@ -17,6 +17,8 @@ parser.add_argument("--late", required=True)
 parser.add_argument("--early", required=True)
 parser.add_argument("--grade", required=True)
 parser.add_argument("--config", required=True)
+parser.add_argument("--corner", required=True)
+parser.add_argument("--parasitics", required=True)
 args = parser.parse_args()
 
 
@@ -187,7 +189,7 @@ for view, path in (("late", args.late), ("early", args.early)):
     other = "early" if view == "late" else "late"
     header = (
         "/*\n"
-        " transom_nuc at ss_100C_1v60 in mode func, from the routed block with max-RC parasitics.\n"
+        " transom_nuc at %s in mode func, from the routed block with %s parasitics.\n"
         " This is the %s view: read it with read_liberty -%s, and the %s view with -%s.\n"
         " The two differ only in clock-to-output, timed %s here.\n"
         " Setup, hold and clock-to-output carry the grade's derates (cells %s and %s, nets %s\n"
@@ -200,13 +202,16 @@ for view, path in (("late", args.late), ("early", args.early)):
         " No port arc passes through a macro, but the clock tree delays include the macros'\n"
         " clock pin loads from that view, and the block's internal slack rests on their timing.\n"
         " Both are estimates.\n"
-        "*/\n" % (view, "max" if view == "late" else "min", other, "min" if view == "late" else "max", view,
+        "*/\n" % (args.corner, args.parasitics, view, "max" if view == "late" else "min", other, "min" if view == "late" else "max", view,
                   cell_derates["late"], cell_derates["early"], net_derates["late"], net_derates["early"],
                   memory_derates["late"], memory_derates["early"])
     )
     model = supplies(derated(view))
     if view == "early":
-        model = model.replace("library (transom_nuc_ss_100C_1v60) {", "library (transom_nuc_ss_100C_1v60_early) {", 1)
+        library = "library (transom_nuc_%s) {" % args.corner
+        if library not in model:
+            fail("no %s in %s" % (library, args.model))
+        model = model.replace(library, "library (transom_nuc_%s_early) {" % args.corner, 1)
     with open(path, "w") as out:
         out.write(header + model)
 

@@ -1,8 +1,9 @@
-# SLOW CORNER ONLY
+# ONE CORNER A SESSION
 # With both corners loaded, a model written for the fast corner took the
-# slow corner's delays, so this session knows the slow corner alone.
+# slow corner's delays, so each session knows its own corner alone.
+set corner $::env(HANDOFF_CORNER)
 read_db $::env(HANDOFF_DB)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 set memory_libraries [glob -nocomplain $::env(GRADE_DIR)/sky130_sram_*.lib]
 if {[llength $memory_libraries] != 2} {
     error "expected two SRAM libraries in $::env(GRADE_DIR), found [llength $memory_libraries]"
@@ -29,7 +30,7 @@ foreach line [split $text \n] {
     lappend kept $line
 }
 puts "handoff: $dropped driving cell and port delay commands left out of the model's constraints"
-set copy $::env(HANDOFF_WORK)/model_constraints.sdc
+set copy $::env(HANDOFF_WORK)/model_constraints_$corner.sdc
 set channel [open $copy w]
 puts $channel [join $kept \n]
 close $channel
@@ -65,8 +66,8 @@ if {[llength $into] || [llength $out_of]} {
 puts "handoff: no port path reaches an SRAM macro ([llength $macro_inputs] inputs and [llength $macro_clocks] clock pins)"
 
 # MODEL
-set raw_model $::env(HANDOFF_WORK)/model_raw.lib
-write_timing_model -library_name transom_nuc_ss_100C_1v60 -cell_name transom_nuc $raw_model
+set raw_model $::env(HANDOFF_WORK)/model_raw_$corner.lib
+write_timing_model -library_name transom_nuc_$corner -cell_name transom_nuc $raw_model
 
 # DERATED ARCS
 # write_timing_model leaves set_timing_derate out of every arc. Each arc of
@@ -151,7 +152,7 @@ for {set step 0} {$step < $steps} {incr step} {
         }
     }
 }
-set channel [open $::env(HANDOFF_WORK)/model_arcs.txt w]
+set channel [open $::env(HANDOFF_WORK)/model_arcs_$corner.txt w]
 foreach row $rows {
     puts $channel [join $row \t]
 }
