@@ -186,12 +186,15 @@ Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's po
    * - Clock pin
      - Capacitance at ss (fF)
      - Insertion at ss, model, min to max (ns)
+     - Insertion at ff, model, min to max (ns)
    * - ``clk_pix``
      - 42.6
      - 2.61 to 3.25
+     - 1.05 to 1.30
    * - ``clk_apb``
      - 42.7
      - 1.20 to 1.39
+     - 0.49 to 0.53
 
 Resets
 ~~~~~~
@@ -372,6 +375,9 @@ Hand-off views
    * - ``transom_nuc_ss_100C_1v60_early.lib``
      - the same, early view
      - 271 kB
+   * - ``transom_nuc_ff_n40C_1v95.lib``, ``_early``
+     - timing model at ff in ``func``, late and early views
+     - 271 kB each
    * - ``transom_nuc.v``
      - netlist without supplies, with logic, macros and antenna diodes
      - 10 MB
@@ -396,9 +402,9 @@ The flow's GDS already holds the nine SRAM layouts, so the hand-off copies it. W
 Timing model
 ~~~~~~~~~~~~
 
-The model was written in a session that knew the slow corner alone, with the max-RC parasitics and the ``func`` constraints without their driving cells, which would otherwise count into every arc. It has setup and hold at each of the 224 clocked inputs, clock-to-output at each of the 138 outputs that switch, both clock pins with their capacitance and insertion, and ``VDD`` and ``VSS`` as supply pins. The two resets carry one check of their rising edge against their own clock, since their release passes a synchronizer. ``scan_en``, ``test_mode``, the six unread input bits and the two tied output bits carry no arc.
+There is one model at ss, with the max-RC parasitics, for setup, and one at ff, with the min-RC parasitics, for hold. Each was written in a session that knew its own corner alone, since a model written with both corners loaded takes the slow corner's delays at the fast one and would hide hold misses at the chip. Both use the ``func`` constraints without their driving cells, which would otherwise count into every arc. Each has setup and hold at each of the 224 clocked inputs, clock-to-output at each of the 138 outputs that switch, both clock pins with their capacitance and insertion, and ``VDD`` and ``VSS`` as supply pins. The two resets carry one check of their rising edge against their own clock, since their release passes a synchronizer. ``scan_en``, ``test_mode``, the six unread input bits and the two tied output bits carry no arc.
 
-``write_timing_model`` leaves the timing derates out of every arc. We therefore time each arc again on the block with the grade's derates (late cells 1.09, early 0.91, nets 1.05 and 0.95) and without uncertainty, and write those values into the model. Setup counts late data against the early clock, and hold the reverse. A single Liberty arc cannot hold both a late and an early clock-to-output, so the model comes as two files that differ only there.
+``write_timing_model`` leaves the timing derates out of every arc. We therefore time each arc again on the block with the grade's derates (late cells 1.09, early 0.91, nets 1.05 and 0.95) and without uncertainty, and write those values into the model. Setup counts late data against the early clock, and hold the reverse. A single Liberty arc cannot hold both a late and an early clock-to-output, so each model comes as two files that differ only there.
 
 * Read the late view with ``read_liberty -max`` and the early view with ``read_liberty -min``.
 * Do not derate the model again. Where the chip's constraints derate every cell, set the model's cell derates back to 1.0, for example ``set_timing_derate -late -cell_delay 1.0 [get_lib_cells */transom_nuc]`` and the same with ``-early``.
@@ -433,7 +439,7 @@ The abstract, the GDS, the netlists, the parasitics and the trunk report do not 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both model views in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. It times ten port paths through the model and on the block itself, from the hand-off netlist and max-RC parasitics with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. The comparison of r23 is below, in ns.
+``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. We also gave it the ss model under the ff model's names once, and it failed with a largest difference of 3.128 ns. The comparison of r23 at ss is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +574,139 @@ Release check
 
 The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.214 ns and a worst hold slack of +0.305 ns, and the ``shift`` constraints +2.822 ns and +0.424 ns. The sign-off command, with its own extraction, gives the same +0.214 ns and +0.305 ns for ``func`` at ss.
 
+At ff the comparison is as follows, in ns. The negative setup figures mean that data may arrive up to that much after the clock at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 12 14 14 14
+
+   * - Port
+     - Arc
+     - Block
+     - Model, OpenSTA
+     - Model, OpenROAD
+     - Difference
+   * - ``s_raw_tdata[0]``
+     - setup
+     - -0.241
+     - -0.241
+     - -0.241
+     - 0.000
+   * - ``s_raw_tdata[0]``
+     - hold
+     - 0.820
+     - 0.820
+     - 0.820
+     - 0.000
+   * - ``s_coef_tdata[95]``
+     - setup
+     - -0.137
+     - -0.137
+     - -0.137
+     - 0.000
+   * - ``s_coef_tdata[95]``
+     - hold
+     - 0.701
+     - 0.701
+     - 0.701
+     - 0.000
+   * - ``s_prevbin_tuser``
+     - setup
+     - -0.119
+     - -0.119
+     - -0.119
+     - 0.000
+   * - ``s_prevbin_tuser``
+     - hold
+     - 0.679
+     - 0.679
+     - 0.679
+     - 0.000
+   * - ``m_coef_tready``
+     - setup
+     - 0.551
+     - 0.551
+     - 0.551
+     - 0.000
+   * - ``m_coef_tready``
+     - hold
+     - 0.860
+     - 0.860
+     - 0.860
+     - 0.000
+   * - ``apb_pwdata[31]``
+     - setup
+     - 0.303
+     - 0.303
+     - 0.303
+     - 0.000
+   * - ``apb_pwdata[31]``
+     - hold
+     - 0.001
+     - 0.001
+     - 0.001
+     - 0.000
+   * - ``m_pix_tdata[13]``
+     - clock to output, max
+     - 1.743
+     - 1.743
+     - 1.743
+     - 0.000
+   * - ``m_pix_tdata[13]``
+     - clock to output, min
+     - 1.429
+     - 1.429
+     - 1.429
+     - 0.000
+   * - ``m_coef_tkeep[0]``
+     - clock to output, max
+     - 1.861
+     - 1.861
+     - 1.861
+     - 0.000
+   * - ``m_coef_tkeep[0]``
+     - clock to output, min
+     - 1.554
+     - 1.554
+     - 1.554
+     - 0.000
+   * - ``s_raw_tready``
+     - clock to output, max
+     - 1.893
+     - 1.893
+     - 1.893
+     - 0.000
+   * - ``s_raw_tready``
+     - clock to output, min
+     - 1.578
+     - 1.578
+     - 1.578
+     - 0.000
+   * - ``m_bin_tlast``
+     - clock to output, max
+     - 1.900
+     - 1.900
+     - 1.900
+     - 0.000
+   * - ``m_bin_tlast``
+     - clock to output, min
+     - 1.575
+     - 1.575
+     - 1.575
+     - 0.000
+   * - ``apb_prdata[0]``
+     - clock to output, max
+     - 1.177
+     - 1.176
+     - 1.176
+     - 0.000
+   * - ``apb_prdata[0]``
+     - clock to output, min
+     - 0.974
+     - 0.973
+     - 0.973
+     - -0.001
+
 Results of r23
 --------------
 
@@ -627,6 +766,5 @@ The views were built and checked on r23, the release run, which the sign-off com
 
 * 317 of the 454 trunk nets below the clock ports have wire below met3 beyond their pins' access, mostly short jogs of the detailed router, and the two clock port nets carry no rule. Their width is met. The item is in the project's pending list with its cause and the attempts made.
 * The skew of ``clk_pix`` over all registers and macro pins is 0.576 ns at ss, against the specification's target of 0.5 ns. Every port register is within 0.332 ns of the mean, so the port budgets hold. The item is in the pending list with its three attempts.
-* We deliver a model at ss only. Hold at the chip's fast corner needs a model at ff, written the same way with the min-RC parasitics.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.
