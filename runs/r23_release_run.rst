@@ -51,7 +51,7 @@ Our own checks after it::
     PASS write-back check accepts build/transom_nuc/6_final.odb
     handoff_check: largest difference 0.001 ns, tolerance 0.010 ns
 
-Each also rejected its bad input. The trunk report fails, so ``make signoff`` ended with an error, as in every run. We then ran ``make handoff handoff-check`` on the same database.
+Each also rejected its bad input. The trunk report fails, so ``make signoff`` ended with an error, as in every run. We then ran ``make handoff handoff-check`` on the same database. After the release run we added a timing model at ff (commit 01bbdd0) and built the views again from the same database. Both models agree with the block to 0.001 ns at their own corner, and the ss model given under the ff model's names was rejected with a difference of 3.128 ns.
 
 .. list-table::
    :header-rows: 1
