@@ -157,6 +157,7 @@ signoff: $(BUILD)/6_final.gds
 include flow/detail_route.mk
 include flow/eco.mk
 include flow/handoff.mk
+include flow/trunk_first.mk
 
 # CI
 # The test run stops after global placement, without its timing-driven
