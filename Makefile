@@ -21,7 +21,7 @@ INPUTS_floorplan = flow/config.mk flow/util.tcl flow/pins.tcl flow/floorplan.tcl
 INPUTS_place = flow/config.mk flow/scan_stitch.tcl flow/detail_place.tcl
 INPUTS_cts = flow/clock_tree.mk flow/clock_nets.tcl flow/clock_tree_build.tcl flow/clock_tree_pre.tcl flow/clock_tree_post.tcl
 INPUTS_grt = flow/routing.mk flow/clock_nets.tcl flow/global_route_pre.tcl flow/global_route_post.tcl flow/trunk_guides.tcl
-INPUTS_route = flow/routing.mk flow/detail_route.mk
+INPUTS_route = flow/routing.mk flow/detail_route.mk flow/clock_nets.tcl flow/trunk_route.tcl flow/signal_route.tcl flow/trunk_hold.tcl
 
 PLACED ?= 3_place
 PLACE_TARGET_3_place = do-place
@@ -95,9 +95,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(BUILD)/inputs/grt
 
 grt: $(BUILD)/5_1_grt.odb
 
+# The trunk nets are routed alone first, then the signal nets around them
+# (flow/detail_route.mk).
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/inputs/route
 	rm -f $(BUILD)/5_2_route.odb $(BUILD)/5_3_fillcell.odb $(BUILD)/5_route.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@mkdir -p $(BUILD)/logs $(BUILD)/objects
+	TRUNK_INPUT=$(BUILD)/5_1_grt.odb TRUNK_OUTPUT=$(BUILD)/objects/5_2_trunk SIGNAL_GUIDES=$(BUILD)/objects/5_2_signal.guides \
+		$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/trunk_route.tcl > $(BUILD)/logs/5_2_1_trunk_route.log 2>&1
+	SIGNAL_INPUT=$(BUILD)/objects/5_2_trunk.odb SIGNAL_GUIDES=$(BUILD)/objects/5_2_signal.guides SIGNAL_OUTPUT=$(BUILD)/5_2_route \
+		$(OPENROAD) -no_init -exit -threads $(ROUTE_THREADS) flow/signal_route.tcl > $(BUILD)/logs/5_2_2_signal_route.log 2>&1
+	grep -h took $(BUILD)/logs/5_2_1_trunk_route.log $(BUILD)/logs/5_2_2_signal_route.log
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 route: $(BUILD)/5_route.odb
 
@@ -157,7 +165,6 @@ signoff: $(BUILD)/6_final.gds
 include flow/detail_route.mk
 include flow/eco.mk
 include flow/handoff.mk
-include flow/trunk_first.mk
 
 # CI
 # The test run stops after global placement, without its timing-driven

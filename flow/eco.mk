@@ -7,7 +7,7 @@
 # kept database and a new route replaces it. A hold pass after the round
 # routes a second time only when the routed result leaves a hold endpoint
 # under its threshold.
-INPUTS_eco = flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_route_session.tcl \
+INPUTS_eco = flow/eco.mk flow/eco.tcl flow/eco_procs.tcl flow/eco_route.tcl flow/eco_route_session.tcl flow/trunk_hold.tcl \
 	flow/eco_finish.tcl flow/eco_hold.tcl flow/global_route_pre.tcl flow/clock_nets.tcl flow/trunk_guides.tcl constraints/$(DESIGN).sdc $(GRADE)/grade.tcl
 ECO_THREADS = 7
 

@@ -35,18 +35,27 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
-# Nets with a non-default rule
-# The detailed router misreads the wires of the trunk nets that it wrote
-# itself: a second route of an unchanged database began with 1,135 met3
-# spacing and 470 minimum-area violations on them, and in r11 the repairs
-# it then made left trunk nets open (DRT-0206). These nets lose their wires
-# in every session and are routed afresh on their guides.
+# HELD TRUNK NETS
+# Trunk nets whose first-pass wire is intact are held as special nets, as in
+# the trunk-first route, and any other net with a rule loses its wire and is
+# routed afresh on its guides.
+source flow/clock_nets.tcl
+source flow/trunk_hold.tcl
+set kept {}
+foreach net [lindex [clock_network {clk_pix clk_apb}] 0] {
+    if {[$net getWire] ne "NULL"} {
+        lappend kept $net
+    }
+}
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && $net ni $kept} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }
 }
+set held [hold_trunk_nets $kept]
+drop_access_points
+set obstructions [draw_trunk_spacing]
 
 if {$::env(ECO_ROUTE_ALL)} {
     foreach net [$block getNets] {
@@ -81,6 +90,10 @@ set route_args [list -output_drc $::env(ECO_ROUTE_OUTPUT).drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+release_trunk_nets $held
 
 set result [open $::env(ECO_ROUTE_OUTPUT).result w]
 puts $result [list violations [drt::detailed_route_num_drvs] antenna_nets [check_antennas] routed [design_is_routed]]

@@ -3,7 +3,7 @@ Trunk-first route trial on r23
 
 The grade wants every trunk net on met3 and met4 beyond pin access, at double width and spacing. In r23, as in every run before it, the detailed router left 317 of the 454 trunk nets below the clock ports with wire on met1 and met2, mostly short jogs off their met3 and met4 guides. The global guides are right. The router routes the trunk nets together with some 47,000 signal nets, on every layer, and it has no layer range for a single net.
 
-We therefore routed the trunk nets first, alone, and then every signal net around them, on r23's global route (``build/transom_nuc/5_1_grt.odb``). ``make trunk-first`` runs both passes into ``build/transom_nuc/trunk_first/`` on 6 threads, and the trunk report judges the result.
+We therefore routed the trunk nets first, alone, and then every signal net around them, on r23's global route (``build/transom_nuc/5_1_grt.odb``). ``make trunk-first`` (commit ae041cb) ran both passes into ``build/transom_nuc/trunk_first/`` on 6 threads. The route stage now calls the same scripts, and the trunk report judges the result.
 
 * The first pass (``flow/trunk_route.tcl``) keeps the signal nets' guides in a file, clears them, narrows the signal range to met3 and met4 and routes the 456 trunk nets. Each trunk pin is then reached by a via stack from met3.
 * The second pass (``flow/signal_route.tcl``) restores the signal guides and holds the trunk nets while it routes the signal nets on met1 to met4. Each trunk net becomes a special net for the pass, with every wire shape as a special box at its real size, and its wire and guides wait aside in the session. The rule's extra spacing around the held met3 and met4 shapes is drawn as routing obstructions 0.3 um wide, since the router applies a rule's spacing only to the wires it routes. The trunk nets get their wire and guides back before the database is written (``flow/trunk_hold.tcl``).
@@ -58,6 +58,5 @@ The trunk report of the flow's route here is taken before the ECO round, so it d
 Not done and open
 -----------------
 
-* The route is not in the flow. The ECO round clears the wire of every net with a rule before it routes (``flow/eco_route_session.tcl``), which would undo the first pass, and its antenna rounds reroute any trunk net that takes a diode. The ECO's routing sessions need to hold the unchanged trunk nets the same way, and route again on met3 and met4 any trunk net that the round changed.
+* At the time of this trial the route was not in the flow. The ECO round cleared the wire of every net with a rule before it routes (``flow/eco_route_session.tcl``), which would have undone the first pass. Run r24 holds them in the ECO round as well (``runs/r24_trunk_first_run.rst``).
 * Neither sign-off nor the KLayout deck has judged the trunk-first result, which has no ECO round, antenna repair or fill. Its clock timing was not measured.
-* The trunk report therefore still fails on the released block, and the pending row stays.

@@ -247,3 +247,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 9 (cleared in detailed route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r24
+     - ae041cb with the ECO session change, on r23's global route
+     - trunk-first route, held trunk nets in the ECO round
+     - GDS and sign-off, every design group passed, record group failed against r23's record
+     - +0.197
+     - 0.00
+     - +0.036
+     - 9 (r23's global route)
+     - 0
+     - 3,043.8 x 1,901.3
