@@ -238,20 +238,10 @@ legalize_changed
 clear_touched_nets
 
 # CLOCK PORT NETS
-# Reading back a wire with a non-default rule that starts at a port pin, the
-# detailed router dropped its segment on the pin's layer and left clk_pix and
-# clk_apb unconnected (r08). These nets lose the rule and their wires here and
-# are routed afresh, so that the router reads only wires without a rule.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
-    $net setNonDefaultRule NULL
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "Port net [$net getName] routed again without its non-default rule"
-}
-
+# The port nets keep their rule and their trunk-first wire. The routing
+# sessions hold them as special nets, so the router never reads back a rule
+# wire that starts at a port pin, which dropped the pin's segment and left
+# clk_pix and clk_apb open in r08.
 global_route -end_incremental -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
