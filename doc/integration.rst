@@ -3,7 +3,7 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r23, the release run of release 1.3, on whose final database the views were built. The sign-off command passes the block with its release bars. Two targets of our own, the trunk layers and the tree's skew over all registers, are missed and listed at the end.
+Every figure below comes from run r25, the release run of release 1.4, on whose final database the views were built. The sign-off command passes the block with its release bars. One target of our own, the tree's skew over all registers, is missed and listed at the end.
 
 Outline and pins
 ----------------
@@ -147,7 +147,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feed the SRAMs' `
 
 ``VDD`` and ``VSS`` straps alternate every 13.6 um, so 12.0 um of met5 lies free between two straps. The chip's grid joins the block on met5, either with straps of its own laid over the block's pins or from the east and west sides, where every strap ends at the core edge, 10.1 um and 10.4 um inside the die. Met4 inside the block carries the vertical half of its grid and is not a pin.
 
-At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 154.6 mW at tt, 1.80 V, 25 C in r23, or 86 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 27.4 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
+At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 155.0 mW at tt, 1.80 V, 25 C in r25, or 86 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 27.8 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's port path. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the timing model gives the insertion delays beside them. In r23 the sign-off command gives the ``clk_pix`` port registers' mean arrival at ss with derates as 3.04 ns. Every input therefore has a hold requirement and every output a clock-to-output at the pin that include the insertion delay (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's port path. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the timing model gives the insertion delays beside them. In r25 the sign-off command gives the ``clk_pix`` port registers' mean arrival at ss with derates as 3.15 ns. Every input therefore has a hold requirement and every output a clock-to-output at the pin that include the insertion delay (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +189,12 @@ Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's po
      - Insertion at ff, model, min to max (ns)
    * - ``clk_pix``
      - 42.6
-     - 2.61 to 3.25
-     - 1.05 to 1.30
+     - 2.71 to 3.36
+     - 1.09 to 1.34
    * - ``clk_apb``
-     - 42.7
-     - 1.20 to 1.39
-     - 0.49 to 0.53
+     - 42.6
+     - 1.22 to 1.42
+     - 0.50 to 0.55
 
 Resets
 ~~~~~~
@@ -234,20 +234,20 @@ Every flop is a scan flop except the 18 chip-select flops of the macros, which h
      - Ports
      - Clock
      - Flops
-   * - 0, 3
-     - ``scan_in[k]`` to ``scan_out[k]``
-     - ``clk_pix``
-     - 1,318 each
-   * - 1, 2, 4, 5, 6
+   * - 0, 1, 2, 4, 5
      - ``scan_in[k]`` to ``scan_out[k]``
      - ``clk_pix``
      - 1,319 each
+   * - 3, 6
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - ``clk_pix``
+     - 1,320 each
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``clk_apb``
      - 432
 
-The 9,663 flops shift at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` high. The longest chain takes 1,319 cycles, or 52.8 us, to load. In ``shift`` each scan port has a quarter of the 40 ns period outside the block (10 ns), and the resets drive the flops directly. In ``func`` both test inputs must be held low.
+The 9,667 flops shift at 25 MHz on both clocks, with ``scan_en`` and ``test_mode`` high. The longest chain takes 1,320 cycles, or 52.8 us, to load. In ``shift`` each scan port has a quarter of the 40 ns period outside the block (10 ns), and the resets drive the flops directly. In ``func`` both test inputs must be held low.
 
 Streams and the DMA
 -------------------
@@ -354,7 +354,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r23.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r25, in units of 1,024 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ Hand-off views
      - Size
    * - ``transom_nuc.gds``
      - layout with the SRAM layouts, copied from the flow's GDS
-     - 126 MB
+     - 124 MB
    * - ``transom_nuc.lef``
      - abstract with the outline, 376 signal pins, met5 supply pins and obstructions on li1 to met4
      - 76 kB
@@ -386,16 +386,16 @@ Hand-off views
      - 17 MB
    * - ``transom_nuc_max.spef``, ``_nom``, ``_min``
      - parasitics from the kit's max, nominal and min RC rules, for ss, tt and ff
-     - 68 to 70 MB each
+     - 67 to 68 MB each
    * - ``transom_nuc_flow.spef``
      - the flow's own parasitics, from its single-corner rules
-     - 69 MB
+     - 67 MB
    * - ``transom_nuc.func.sdc``, ``transom_nuc.shift.sdc``
      - constraints of each mode, self-contained
      - 192 kB each
    * - ``transom_nuc_trunk_report.txt``
      - each clock trunk net with its length by layer and its narrowest wire
-     - 51 kB
+     - 38 kB
 
 The flow's GDS already holds the nine SRAM layouts, so the hand-off copies it. We counted their geometry against the kit's layouts cell by cell. Ten leaf cells that both SRAM layouts define carry their shapes twice, because the flow merged both kit files, and the two copies coincide exactly.
 
@@ -414,7 +414,7 @@ There is one model at ss, with the max-RC parasitics, for setup, and one at ff, 
 Netlists and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The netlist without supplies keeps the 2,144 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
+The netlist without supplies keeps the 2,158 antenna diodes, unlike the flow's own netlist, because the parasitics name their pins. With it and ``transom_nuc_max.spef`` every driver that has a load is annotated. OpenSTA times a port load that is set after the parasitics were read with the previous load's reduction, so set port loads before ``read_spef``, or read the SPEF again after them.
 
 Constraints by mode
 ~~~~~~~~~~~~~~~~~~~
@@ -432,14 +432,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (154.6 mW in r23, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
+* The power (155.0 mW in r25, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. We also gave it the ss model under the ff model's names once, and it failed with a largest difference of 3.128 ns. The comparison of r23 at ss is below, in ns.
+``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. We also gave it the ss model under the ff model's names once, and it failed with a largest difference of 3.128 ns. The comparison of r25 at ss is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -453,126 +453,126 @@ Release check
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - 0.332
-     - 0.332
-     - 0.332
+     - 0.215
+     - 0.215
+     - 0.215
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 1.669
-     - 1.669
-     - 1.669
+     - 1.816
+     - 1.816
+     - 1.816
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - 0.615
-     - 0.615
-     - 0.615
+     - 0.519
+     - 0.519
+     - 0.519
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 1.335
-     - 1.335
-     - 1.335
+     - 1.450
+     - 1.450
+     - 1.450
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - 0.663
-     - 0.663
-     - 0.663
+     - 0.603
+     - 0.603
+     - 0.603
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 1.272
-     - 1.272
-     - 1.272
+     - 1.353
+     - 1.353
+     - 1.353
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - 2.552
-     - 2.552
-     - 2.552
+     - 2.451
+     - 2.451
+     - 2.451
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 1.882
-     - 1.882
-     - 1.882
+     - 2.003
+     - 2.003
+     - 2.003
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - 1.264
-     - 1.264
-     - 1.264
+     - 1.251
+     - 1.251
+     - 1.251
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - -0.163
-     - -0.163
-     - -0.163
+     - -0.145
+     - -0.145
+     - -0.145
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 4.590
-     - 4.590
-     - 4.590
+     - 4.707
+     - 4.707
+     - 4.707
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 3.789
-     - 3.789
-     - 3.789
+     - 3.887
+     - 3.887
+     - 3.887
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 4.989
-     - 4.989
-     - 4.989
+     - 5.111
+     - 5.111
+     - 5.111
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 4.159
-     - 4.159
-     - 4.159
+     - 4.261
+     - 4.261
+     - 4.261
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 4.947
-     - 4.947
-     - 4.947
+     - 5.087
+     - 5.086
+     - 5.086
      - 0.000
    * - ``s_raw_tready``
      - clock to output, min
-     - 4.136
-     - 4.135
-     - 4.135
+     - 4.253
+     - 4.253
+     - 4.253
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 5.002
-     - 5.002
-     - 5.002
+     - 5.120
+     - 5.120
+     - 5.120
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 4.157
-     - 4.157
-     - 4.157
+     - 4.255
+     - 4.255
+     - 4.255
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 3.298
-     - 3.297
-     - 3.297
+     - 3.338
+     - 3.337
+     - 3.337
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 2.731
-     - 2.730
-     - 2.730
+     - 2.763
+     - 2.762
+     - 2.762
      - -0.001
 
-The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.214 ns and a worst hold slack of +0.305 ns, and the ``shift`` constraints +2.822 ns and +0.424 ns. The sign-off command, with its own extraction, gives the same +0.214 ns and +0.305 ns for ``func`` at ss.
+The input arcs agree exactly, since the model's values were timed the same way on the routed database. The outputs differ by at most 1 ps, which is the interpolation between the model's load points. Read alone on the netlist and max-RC parasitics at ss, the ``func`` constraints give a worst setup slack of +0.196 ns and a worst hold slack of +0.233 ns, and the ``shift`` constraints +2.813 ns and +0.233 ns. The sign-off command, with its own extraction, gives +0.196 ns and +0.234 ns for ``func`` at ss.
 
 At ff the comparison is as follows, in ns. The negative setup figures mean that data may arrive up to that much after the clock at the pin.
 
@@ -588,126 +588,126 @@ At ff the comparison is as follows, in ns. The negative setup figures mean that 
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - -0.241
-     - -0.241
-     - -0.241
+     - -0.280
+     - -0.280
+     - -0.280
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 0.820
-     - 0.820
-     - 0.820
+     - 0.871
+     - 0.871
+     - 0.871
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -0.137
-     - -0.137
-     - -0.137
+     - -0.170
+     - -0.170
+     - -0.170
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 0.701
-     - 0.701
-     - 0.701
+     - 0.740
+     - 0.740
+     - 0.740
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - -0.119
-     - -0.119
-     - -0.119
+     - -0.142
+     - -0.142
+     - -0.142
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 0.679
-     - 0.679
-     - 0.679
+     - 0.708
+     - 0.708
+     - 0.708
      - 0.000
    * - ``m_coef_tready``
      - setup
-     - 0.551
-     - 0.551
-     - 0.551
+     - 0.516
+     - 0.516
+     - 0.516
      - 0.000
    * - ``m_coef_tready``
      - hold
-     - 0.860
-     - 0.860
-     - 0.860
+     - 0.903
+     - 0.903
+     - 0.903
      - 0.000
    * - ``apb_pwdata[31]``
      - setup
-     - 0.303
-     - 0.303
-     - 0.303
+     - 0.298
+     - 0.298
+     - 0.298
      - 0.000
    * - ``apb_pwdata[31]``
      - hold
-     - 0.001
-     - 0.001
-     - 0.001
+     - 0.009
+     - 0.009
+     - 0.009
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, max
-     - 1.743
-     - 1.743
-     - 1.743
+     - 1.785
+     - 1.785
+     - 1.785
      - 0.000
    * - ``m_pix_tdata[13]``
      - clock to output, min
-     - 1.429
-     - 1.429
-     - 1.429
+     - 1.464
+     - 1.464
+     - 1.464
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, max
-     - 1.861
-     - 1.861
-     - 1.861
+     - 1.904
+     - 1.904
+     - 1.904
      - 0.000
    * - ``m_coef_tkeep[0]``
      - clock to output, min
-     - 1.554
-     - 1.554
-     - 1.554
+     - 1.591
+     - 1.591
+     - 1.591
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 1.893
-     - 1.893
-     - 1.893
+     - 1.941
+     - 1.941
+     - 1.941
      - 0.000
    * - ``s_raw_tready``
      - clock to output, min
-     - 1.578
-     - 1.578
-     - 1.578
+     - 1.618
+     - 1.618
+     - 1.618
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
-     - 1.900
-     - 1.900
-     - 1.900
+     - 1.943
+     - 1.943
+     - 1.943
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, min
-     - 1.575
-     - 1.575
-     - 1.575
+     - 1.611
+     - 1.611
+     - 1.611
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, max
-     - 1.177
-     - 1.176
-     - 1.176
+     - 1.190
+     - 1.190
+     - 1.190
      - 0.000
    * - ``apb_prdata[0]``
      - clock to output, min
-     - 0.974
-     - 0.973
-     - 0.973
+     - 0.985
+     - 0.984
+     - 0.984
      - -0.001
 
-Results of r23
+Results of r25
 --------------
 
 .. list-table::
@@ -716,28 +716,28 @@ Results of r23
 
    * - Figure
      - Limit
-     - r23
+     - r25
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.214, +3.784, +4.607
+     - +0.196, +3.791, +4.609
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
-     - +2.822, +4.514, +5.142
+     - +2.813, +4.508, +5.138
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - +0.305, +0.156, +0.068
+     - +0.234, +0.099, +0.036
    * - data slew at ss
      - 0.75 ns
      - met, 0.421 ns worst
    * - ``clk_pix`` port registers from the mean at ss
      - 0.5 ns
-     - all within, 0.332 ns worst
+     - all within, 0.346 ns worst
    * - clock slew
      - 0.40 ns, 150 ps at tt
-     - met, 111 ps worst at tt
+     - met, 110 ps worst at tt
    * - power at the workload, tt (mW)
      - none
-     - 154.6
+     - 155.0
    * - static IR drop, worst rail
      - 2% each
      - 0.052%
@@ -746,25 +746,24 @@ Results of r23
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - width met on the 454 trunk nets below the clock ports, 317 with wire below met3 beyond pin access, the two clock port nets without the rule, no leaf net with the rule
+     - all 456 trunk nets in rule, the clock port nets included, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
      - 9,667 flops, no mismatch
    * - ``clk_pix`` insertion at ss, registers and macro pins (figures script)
      - 3.5 ns
-     - 2.63 to 3.21 ns
+     - 2.71 to 3.31 ns
    * - ``clk_pix`` skew at ss, registers and macro pins (figures script)
      - 0.5 ns
-     - 0.576 ns, missed
+     - 0.596 ns, missed
 
 The slacks are the sign-off command's, extracted afresh and timed one corner at a time in each mode with the grade's derates. Those through the SRAMs are estimates.
 
 Open items
 ----------
 
-The views were built and checked on r23, the release run, which the sign-off command passes with its release bars. The block goes out with these open items.
+The views were built and checked on r25, the release run, which the sign-off command passes with its release bars. The block goes out with these open items.
 
-* 317 of the 454 trunk nets below the clock ports have wire below met3 beyond their pins' access, mostly short jogs of the detailed router, and the two clock port nets carry no rule. Their width is met. The item is in the project's pending list with its cause and the attempts made.
-* The skew of ``clk_pix`` over all registers and macro pins is 0.576 ns at ss, against the specification's target of 0.5 ns. Every port register is within 0.332 ns of the mean, so the port budgets hold. The item is in the pending list with its three attempts.
+* The skew of ``clk_pix`` over all registers and macro pins is 0.596 ns at ss, against the specification's target of 0.5 ns. Every port register is within 0.346 ns of the mean, so the port budgets hold. The item is in the pending list with its three attempts.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.

@@ -257,3 +257,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 9 (r23's global route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r25
+     - edc1459 (route from d518e9a), record b9529a0
+     - release run: trunk-first route in the flow, the ECO round keeps the clock port nets' rule
+     - GDS, sign-off with release bars and hand-off, SIGNOFF PASS
+     - +0.196
+     - 0.00
+     - +0.036
+     - 9 (cleared in detailed route)
+     - 0
+     - 3,043.8 x 1,901.3
