@@ -117,5 +117,5 @@ Not checked and open
 --------------------
 
 * The ``clk_pix`` skew over all registers and macro pins is 0.596 ns against the target of 0.5 ns. Three attempts missed it and the pending list keeps the row, with r21's 0.565 ns as the best figure. The port registers meet the sign-off limit at 0.346 ns.
-* In r24, in the trial and in r25, the ECO round's first session stopped with DRT-1231 on the clock pin of ``ref_even/macro`` and needed its retry. In r25 the stopped session lasted 4 of the round's 18 routing minutes. Read on r25's routed database before the round, the pin is a met4 rectangle of 0.38 x 1.06 um at the macro's lower edge, and the held met3 wire of ``clk_pix_root`` runs 0.34 um above it along that edge. Its spacing obstruction, 0.3 um wide, leaves no room for the met3 landing of a via to the pin, and the session drops every stored access point, so the pin has none. The route stage kept the access point it had found before the obstructions were drawn. We have not tried a fix, such as leaving the obstructions out near other nets' pins.
+* In r24, in the trial and in r25, the ECO round's first session stopped with DRT-1231 on the clock pin of ``ref_even/macro`` and needed its retry. In r25 the stopped session lasted 4 of the round's 18 routing minutes. Read on r25's routed database before the round, the pin is a met4 rectangle of 0.38 x 1.06 um at the macro's lower edge, and the held met3 wire of ``clk_pix_root`` runs 0.34 um above it along that edge, inside the 0.3 um spacing obstruction that the session draws. That is the likely thief of the pin's access, but the route stage's signal pass draws the same obstruction, drops the stored access points in the same way and routed the pin's net without the error, so we have not shown why only the round stops there.
 * The power and the slacks through the SRAMs rest on their typical-only views and are estimates.
