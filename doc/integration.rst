@@ -439,7 +439,7 @@ The abstract, the GDS, the netlists, the parasitics and the trunk report do not 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. We also gave it the ss model under the ff model's names once, and it failed with a largest difference of 3.128 ns. The comparison of r25 at ss is below, in ns.
+``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. We also gave it the ss model under the ff model's names, and it failed with a largest difference of 3.128 ns in r23 and 3.206 ns in r25. The comparison of r25 at ss is below, in ns.
 
 .. list-table::
    :header-rows: 1

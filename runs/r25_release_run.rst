@@ -69,6 +69,11 @@ Each also rejected its bad input. We then ran ``make handoff handoff-check`` on 
     handoff_check: largest difference at ss_100C_1v60 0.001 ns, tolerance 0.010 ns
     handoff_check: largest difference at ff_n40C_1v95 0.001 ns, tolerance 0.010 ns
 
+Given the ss model under the ff model's names, the check at ff failed, as it must::
+
+    handoff_check: largest difference at ff_n40C_1v95 3.206 ns, tolerance 0.010 ns
+    handoff_check: ERROR the model differs from the block by more than 0.010 ns
+
 The longer insertion shows at the pins. The model's ``s_raw_tdata[0]`` setup at ss went from +0.332 ns in r23 to +0.215 ns, its hold from 1.669 to 1.816 ns, and ``m_pix_tdata[13]`` now leaves 4.71 ns after the clock pin at worst, against 4.59 ns.
 
 .. list-table::
