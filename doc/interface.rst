@@ -186,8 +186,8 @@ Parameter registers carry a parity bit in bit 31. A register is consistent when 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E55_01\ *nn*
-     - [31:16] 0x4E55, [15:8] version 1, [7:0] ``SAD_COLUMNS``
+     - 0x4E55_02\ *nn*
+     - [31:16] 0x4E55, [15:8] version 2 (1 in release 1.4), [7:0] ``SAD_COLUMNS``
    * - 0x004
      - ``CONTROL``
      - RW
@@ -237,7 +237,7 @@ Parameter registers carry a parity bit in bit 31. A register is consistent when 
      - ``LMS``
      - RW, parity
      - 0x0000_1441
-     - [0] update enable, [7:4] offset step shift ``so``, [12:8] gain step shift ``sg``
+     - [0] update enable, [1] ``GAIN_HOLD`` (new in release 1.5), [7:4] offset step shift ``so``, [12:8] gain step shift ``sg``
    * - 0x02C
      - ``GATES``
      - RW, parity
@@ -262,7 +262,16 @@ The registers are copied to a staged set in the pixel domain over and over, each
 * otherwise, if every parameter register is consistent and the geometry is valid, the staged set comes into force;
 * otherwise the reset values come into force, ``ERROR[4]`` is set and the frame is unclean.
 
+``LMS[1]``, ``GAIN_HOLD``, is a parameter like the rest of ``LMS`` and comes into force by the same rules. Its reset value is 0, so a frame that runs on the reset values, after a parameter error or a reset, runs with it clear.
+
 A write that completes 0.5 us before the start of frame is accepted is in force in that frame. A later write may or may not be, but a frame never runs on part of a copy, and tau squared and cubed always belong to the tau in force. To change several registers for the same frame, set ``HOLD``, write them, and clear ``HOLD``.
+
+Gain hold
+~~~~~~~~~
+
+From release 1.5 on, software can hold the gain terms while the offsets go on refining. In a frame with ``GAIN_HOLD`` in force, every pixel that makes an update refines its offset exactly as it would with the bit clear, and its gain goes out on ``m_coef_`` as it came in on ``s_coef_``. Nothing else changes. ``tkeep``, the beat counts, the write-back order and the read-to-write-back latency are those of a frame with the bit clear. A pixel that makes no update keeps both terms, as before. With ``GAIN_HOLD`` clear the block behaves exactly as release 1.4.
+
+In release 1.4 the bit is reserved. It reads as written and counts in the parity there too, but has no effect. ``ID[15:8]`` tells the two apart.
 
 Requests that meet
 ------------------

@@ -96,7 +96,7 @@ With ``so`` and ``sg`` from ``LMS``:
    o' = sat_s16(o + rnd(8 e, so))
    g' = sat_u16(g - rnd(E, sg))
 
-A pixel that is brighter than its displaced previous pixel raises its offset and, where d is positive, lowers its gain. A pixel that makes no update keeps (o, g). With the reset steps (``so`` = 4, ``sg`` = 20) an error of one DN moves an offset by one LSB (1/8 DN) per frame. The gain moves by one LSB for an error of 8 DN on a pixel 8,192 DN above its offset.
+A pixel that is brighter than its displaced previous pixel raises its offset and, where d is positive, lowers its gain. A pixel that makes no update keeps (o, g). From release 1.5 on, a pixel that updates in a frame with ``GAIN_HOLD`` in force takes o' and keeps g (see Gain hold). With the reset steps (``so`` = 4, ``sg`` = 20) an error of one DN moves an offset by one LSB (1/8 DN) per frame. The gain moves by one LSB for an error of 8 DN on a pixel 8,192 DN above its offset.
 
 Gradient test
 ~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ A pixel is admitted when its raw value, its coefficients and its previous pixel 
    * - 8
      - E shifted by ``sg``
    * - 9
-     - o' and g', gate and saturate
+     - o' and g', gate and saturate, gain hold on the select of the gain word
    * - 10
      - write request presented, write-back flops loaded at the end of the cycle
 
@@ -552,6 +552,49 @@ The core is (standard cells + macros) / 0.45 at the synthesized netlist, about 1
      - north-west, beside the APB pins
 
 Every macro edge carries signal pins and the macros block met1 to met4, so every macro stands at least 60 um from the core edge and from the next macro, and keeps R0 or MX so that its met4 supply stripes stay vertical. The floorplan script derives the final coordinates from the core size and places the flops of each wrapper beside their macro pins, because a ``dout`` pin drives at most 27.6 fF (about 175 um of wire) and no buffer may stand between it and its flop. The streams take the south edge in port-list order, west to east, each bus contiguous. APB, ``irq``, both clocks, both resets and scan take the west edge. The power grid is met4 vertical and met5 horizontal straps over the core, with only met5 over the macros, joined to their met4 stripes. Signals route on met1 to met4.
+
+Gain hold
+---------
+
+Release 1.5 adds ``GAIN_HOLD`` (``LMS[1]``, see the interface note) as a functional ECO on the routed database of release 1.4. The RTL, tests, constraints and scripts of release 1.4 stay as they are, so that make still rebuilds its database. The change to the RTL, the model and the testbench is a patch under ``eco/`` that make applies to a copy, and the ECO is a script on the routed database.
+
+Where the hold acts
+~~~~~~~~~~~~~~~~~~~
+
+* The commit takes ``staged_lms[1]`` into a new register ``gain_hold`` in ``nuc_frame_ctrl``, beside ``gain_shift``. It loads on the same enable (a raw start of frame without ``HOLD``) and falls back to the same reset value (0) on a parameter error. Staging, ``HOLD``, the parity rule and both resets therefore act on it exactly as on the step shifts.
+* ``nuc_lms`` keeps a copy, ``gain_hold_local``, beside ``gain_shift_local`` on the pipeline clock. The commit comes with no pixel in flight, since a start of frame waits for the previous frame's vote done, so the copy is settled before the frame's first pixel reaches cycle 9. The pipeline clock runs while the reset is held, so the copy also takes the reset value.
+* In cycle 9 the copy joins the select of the gain word. ``out_gain`` takes g' when the pixel updates and the hold is clear, and g otherwise. The offset word keeps its select.
+
+The write-back flops, ``tkeep``, the tags and the latency do not change, and neither does any register in front of cycle 9.
+
+Why on the select
+~~~~~~~~~~~~~~~~~
+
+The coefficient loop is the block's critical path. Its worst path at ss lies in ``nuc_drift`` (``a1_pair`` to ``difference_4``, +0.196 ns in r25), and ``out_gain`` is reached through the gain adder and its saturation. The select instead comes from three flops (``valid_9``, ``allow_9``, ``pass_9``) through a nand3 and an inverter to the 16 bit cones. The hold replaces that inverter by a nor2 with ``gain_hold_local``, the same depth, and adds no gate to the adder path. Forcing the gain step to zero in cycle 8 instead would put a gate into the shifter path of E and change 18 registers.
+
+What it adds
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Clock
+     - Reset
+     - Scan
+   * - ``gain_hold``
+     - ``nuc_frame_ctrl``
+     - ``clk_pix``, on the free leaf of ``gain_shift[0]``
+     - ``rst_pix_n``, to 0
+     - ahead of ``gain_shift[0]`` in its chain
+   * - ``gain_hold_local``
+     - ``nuc_lms``
+     - pipeline gate copy of ``pass_9``
+     - none, loaded while the reset is held
+     - ahead of ``pass_9`` in its chain
+
+There is no new clock gate and no new clock domain. Both registers are scan flops on ``clk_pix`` and each lengthens a ``clk_pix`` chain by one flop, which keeps the seven chains within 10% of each other. ``ID[15:8]`` changes from 1 to 2 in the read data register of ``nuc_apb_regs``: bit 8 loses the term of an ``ID`` read and bit 9 gains it.
 
 Sizes and margins
 -----------------
