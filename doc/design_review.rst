@@ -112,3 +112,53 @@ The plan was reviewed before design work by reading it against the requirements,
      - minor
      - The output word clears with the pixel reset, and the interface note says so.
      - the four-state netlist simulation
+
+Gain hold
+---------
+
+The plan of release 1.5's gain hold (the Gain hold section of the specification and the changed rows of the interface note) was reviewed in the same way, against the requirements and the change alone. Nine cases were worked through it: staging early and in mid-frame, ``HOLD`` in both orders, a parity error with ``GAIN_HOLD`` staged, each reset alone in mid-traffic, an access right after each reset, the loop's timing, the empty pipeline at the commit, scan, and what the change asks for. No fault breaks the function as the documents describe it. The findings below are risks that rest on the netlist of release 1.4 and gaps in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GH-1
+     - The nand3 of ``valid_9``, ``allow_9`` and ``pass_9`` and its inverter may also feed the offset word or the write request, or a gain cone may take the nand3 output as an inverted select. Swapping the inverter for a nor2 then loses the offset update or the write-back of a held pixel, or corrupts its gain.
+     - serious if the nets are shared
+     - The ECO script walks every load of the nand3 output and its buffers and inverters, and moves a load only if everything it reaches is ``out_gain``. A load that also reaches another register stops the script. In release 1.4 five loads moved, two of them on the inverted polarity, which an or2 of the nand3 output and ``gain_hold_local`` now drives.
+     - sign-off equivalence of the ECO netlist with the patched RTL's synthesis, and the directed hold case of the bench
+   * - GH-2
+     - The plan gave no load count for either clock leaf, and a gate copy clocks at most six registers within 100 um, a free leaf at most 14 within 150 um.
+     - moderate if a leaf is full
+     - The ECO script counts the registers on the leaf and measures the new register's distance to its leaf driver after legalization, and stops beyond either limit. The leaf of ``gain_shift[0]`` goes to 11 registers and the new register stands 58.6 um from it. The gate copy of ``pass_9`` goes to six and the copy stands 5.5 um from it.
+     - the ECO log, and the clock checks of the sign-off run
+   * - GH-3
+     - The plan says the pipeline clock runs while the reset is held, which the specification did not state. Otherwise ``gain_hold_local`` would stay unknown after power-up.
+     - minor
+     - The RTL of release 1.4 already opens the pipeline's gate while the pixel reset is held. The specification now says so under Clocks, modes and scan.
+     - the four-state netlist simulation of the ECO netlist
+   * - GH-4
+     - ``rst_pix_n`` alone with ``HOLD`` set: the reset values stay in force, so the gains refine again once updates resume while ``LMS`` reads ``GAIN_HOLD`` set. The interface note's wording read as if every reset cleared the hold.
+     - minor
+     - The interface note states which frames run on the reset values after ``rst_pix_n``. The behaviour is that of every parameter since release 1.0 and does not change.
+     - ``test=reset_pix`` with the hold set
+   * - GH-5
+     - A write that completes just after a copy was taken reaches the staged set after up to 8 ``clk_pix`` and 4 ``clk_apb`` cycles (179 ns), not the 134 ns stated.
+     - minor
+     - The specification states 179 ns. The 0.5 us of the interface note still holds.
+     - ``test=registers``, the write timing against a start of frame
+   * - GH-6
+     - The commit must find no pixel in flight, since ``nuc_lms`` copies the set in force a pipeline clock late. The documents never say when a block row is skipped, so a vote could in principle end before the frame's last pixels have passed cycle 9.
+     - minor
+     - The patch adds an RTL assertion that the pipeline is empty at every commit.
+     - every bench run, through the assertion
+   * - GH-7
+     - The plan listed no tests.
+     - minor
+     - The bench patch adds the directed cases that the change asks for, listed in the verification notes.
+     - the ECO configuration's bench

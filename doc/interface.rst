@@ -262,7 +262,7 @@ The registers are copied to a staged set in the pixel domain over and over, each
 * otherwise, if every parameter register is consistent and the geometry is valid, the staged set comes into force;
 * otherwise the reset values come into force, ``ERROR[4]`` is set and the frame is unclean.
 
-``LMS[1]``, ``GAIN_HOLD``, is a parameter like the rest of ``LMS`` and comes into force by the same rules. Its reset value is 0, so a frame that runs on the reset values, after a parameter error or a reset, runs with it clear.
+``LMS[1]``, ``GAIN_HOLD``, is a parameter like the rest of ``LMS`` and comes into force by the same rules. Its reset value is 0, so a frame that runs on the reset values runs with it clear. That is a frame with a parameter error, and after ``rst_pix_n`` every frame up to the first start of frame accepted with ``HOLD`` clear. With ``HOLD`` set through a pixel-domain reset, the gains therefore refine again once updates resume, whatever ``LMS`` reads, until ``HOLD`` is cleared.
 
 A write that completes 0.5 us before the start of frame is accepted is in force in that frame. A later write may or may not be, but a frame never runs on part of a copy, and tau squared and cubed always belong to the tau in force. To change several registers for the same frame, set ``HOLD``, write them, and clear ``HOLD``.
 

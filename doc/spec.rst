@@ -285,7 +285,7 @@ Frame n + 1 reads the flags of frame n for its pixels. A frame's flags are measu
 Parameters and crossing
 -----------------------
 
-The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A write reaches the staged set within 6 ``clk_pix`` and 3 ``clk_apb`` cycles (134 ns), which gives the 0.5 us of the interface note with margin. A pixel event reaches the APB registers within 3 ``clk_pix`` and 6 ``clk_apb`` cycles (157 ns). A pixel-domain reset returns the staged set to the reset values until the first copy after it. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
+The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A write that completes just after a copy was taken waits for that handshake to finish and for the next one, up to 8 ``clk_pix`` and 4 ``clk_apb`` cycles (179 ns), since each two-flop synchronizer may take a third cycle to see its toggle. That gives the 0.5 us of the interface note with 321 ns to spare. A pixel event reaches the APB registers within 3 ``clk_pix`` and 6 ``clk_apb`` cycles (157 ns). A pixel-domain reset returns the staged set to the reset values until the first copy after it. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
 
 While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
 
@@ -335,7 +335,7 @@ There are no generated, divided or multiplexed clocks. The two domains meet only
 
 Every flop is a scan flop except the 18 chip-select flops of the macros, whose D input holds them at deselect while ``scan_en`` is high, so that the macros stay idle during shift. Chains 0 to 6 hold ``clk_pix`` flops and chain 7 the ``clk_apb`` flops. They are stitched by location after global placement, and no chain ends on a synchronizer's first stage. The seven ``clk_pix`` chains are balanced within 10% of each other. Chain 7 holds only the APB domain's 432 flops, a third of the others' length, since no chain may cross a domain.
 
-Clock gates (``nuc_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp`` with its scan enable on ``scan_en``) sit at unit level: the SAD array and block buffer, the vote histogram, the binning accumulators, the pipeline while no pixel is in flight, and the register bank.
+Clock gates (``nuc_clock_gate``, around ``sky130_fd_sc_hd__sdlclkp`` with its scan enable on ``scan_en``) sit at unit level: the SAD array and block buffer, the vote histogram, the binning accumulators, the pipeline while no pixel is in flight, and the register bank. The pipeline's gate is also open while the pixel reset is held, because a reset that is low from power-up has no edge of its own and only a clock loads the pipeline's reset values.
 
 Clock tree
 ~~~~~~~~~~
@@ -595,6 +595,36 @@ What it adds
      - ahead of ``pass_9`` in its chain
 
 There is no new clock gate and no new clock domain. Both registers are scan flops on ``clk_pix`` and each lengthens a ``clk_pix`` chain by one flop, which keeps the seven chains within 10% of each other. ``ID[15:8]`` changes from 1 to 2 in the read data register of ``nuc_apb_regs``: bit 8 loses the term of an ``ID`` read and bit 9 gains it.
+
+The ECO
+~~~~~~~
+
+``eco/gain_hold.tcl`` works on release 1.4's final database and finds every object by query, from the difference between the two RTLs and their netlists. Synthesis of the patched RTL adds two registers (``gain_hold`` and ``gain_hold_local``) and changes the next state of 18 (``out_gain[15:0]`` and ``apb_prdata[9:8]``). The script makes four edits.
+
+* It adds ``gain_hold`` beside ``gain_shift[0]``, on that register's clock leaf, reset and scan enable, ahead of it in its chain. The data cone is a copy of the three cells that only ``gain_shift[0]`` uses, with ``staged_lms[1]`` in place of ``staged_lms[8]``.
+* It adds ``gain_hold_local`` beside ``pass_9`` in the same way, on that register's pipeline gate copy.
+* It finds the nand3 of ``valid_9``, ``allow_9`` and ``pass_9``, adds a nor2 and an or2 of its output and ``gain_hold_local``, and moves to them the loads of the select, in either polarity, whose every path leads to ``out_gain``. A load that also leads elsewhere stops the script.
+* It finds the register bank's load enable and its two nor4 of address bits, and adds the ``ID`` term (an and4bb and an and2) with an and2b in front of ``apb_prdata[8]`` and an or2 in front of ``apb_prdata[9]``.
+
+Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. Only the touched nets lose their wires. The routing sessions hold every other net as a special net, the trunk nets with their rule's spacing as in release 1.4's round, since a free router moved 45 untouched neighbours in the first trial. Where a held wire stands in the way of a new cell's pin, the router names it in a violation and the next session routes that net again.
+
+The expected size follows from the netlist difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Ceiling
+   * - cells added
+     - 11 for the change (2 registers, 3 in the commit cone, 2 on the select, 4 for ``ID``), up to three repair buffers on each of the three nets that the change makes long (``staged_lms[1]`` to the commit cone, 360 um, ``gain_hold`` to its copy, 460 um, and the select to 16 bit cones), and up to two antenna diodes
+     - 22
+   * - cells removed, resized, moved
+     - none of release 1.4's cells
+     - 0
+   * - nets rerouted
+     - 11 new nets and 23 that gain or lose a pin (two clock leaves, two scan enables, the reset, two chain links, ``staged_lms[1]``, five shared inputs of the commit cone, three select nets, five inputs of the ``ID`` term and the two old data nets of ``apb_prdata``), one per repair buffer, and up to ten held nets in the way of new pins
+     - 53
 
 Sizes and margins
 -----------------
