@@ -12,7 +12,7 @@ ORFS_GAIN_HOLD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 
 GAIN_HOLD_INPUTS_source = $(GAIN_HOLD_PATCHES) $(RTL) $(wildcard tb/*.sv model/*.py tests/model/*.py tests/netlist/*.py tests/netlist/*.sv)
-GAIN_HOLD_INPUTS_synth = $(GAIN_HOLD_SOURCE)/applied constraints/$(DESIGN).sdc flow/config.mk flow/synth_names.tcl $(GRADE)/grade.mk
+GAIN_HOLD_INPUTS_synth = $(addprefix $(GAIN_HOLD_SOURCE)/,$(RTL)) constraints/$(DESIGN).sdc flow/config.mk flow/synth_names.tcl $(GRADE)/grade.mk
 GAIN_HOLD_INPUTS_eco = eco/gain_hold.mk eco/gain_hold.tcl $(INPUTS_eco)
 
 .PHONY: gain-hold-source gain-hold-synth gain-hold gain-hold-final gain-hold-bench
@@ -44,7 +44,7 @@ gain-hold-bench: $(GAIN_HOLD_SOURCE)/applied
 
 # SYNTHESIS OF THE PATCHED RTL
 # Sign-off's equivalence check compares the ECO's result with this netlist.
-$(GAIN_HOLD)/1_synth.v: $(GAIN_HOLD)/inputs/synth
+$(GAIN_HOLD)/1_synth.v: $(GAIN_HOLD_SOURCE)/applied $(GAIN_HOLD)/inputs/synth
 	$(ORFS_GAIN_HOLD) clean_synth
 	$(ORFS_GAIN_HOLD) VERILOG_FILES="$(abspath $(addprefix $(GAIN_HOLD_SOURCE)/,$(RTL)))" synth
 	cp $(GAIN_HOLD)/1_2_yosys.v $@
