@@ -606,7 +606,7 @@ The ECO
 * It finds the nand3 of ``valid_9``, ``allow_9`` and ``pass_9``, adds a nor2 and an or2 of its output and ``gain_hold_local``, and moves to them the loads of the select, in either polarity, whose every path leads to ``out_gain``. A load that also leads elsewhere stops the script.
 * It finds the register bank's load enable and its two nor4 of address bits, and adds the ``ID`` term (an and4bb and an and2) with an and2b in front of ``apb_prdata[8]`` and an or2 in front of ``apb_prdata[9]``.
 
-Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. Only the touched nets lose their wires. The routing sessions hold every other net as a special net, the trunk nets with their rule's spacing as in release 1.4's round, since a free router moved 45 untouched neighbours in the first trial. Where a held wire stands in the way of a new cell's pin, the router names it in a violation and the next session routes that net again.
+Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. Only the touched nets lose their wires. The routing sessions are those of release 1.4's round, each in an OpenROAD session of its own with the trunk nets held as special nets, then fill, extraction and GDS. The detailed router also rips up and reroutes untouched neighbours beside the new wires, which the ceiling below does not allow for (see Open items in the README).
 
 The expected size follows from the netlist difference.
 

@@ -255,6 +255,51 @@ The survivors below change nothing that a zero-delay simulation can see at the p
    * - ``s_coef_`` tracker filler ignored in the start of a frame
      - A follower starts a frame only once its frame has opened, and a frame opens only with no filler left to consume (the RTL assertion ``opened_between_frames``), so the term is always one where it is read.
 
+Gain hold (release 1.5)
+-----------------------
+
+Release 1.5's bench is release 1.4's with a patch (``eco/gain_hold_bench.patch``) that make applies to a copy in ``build/gain_hold/source/``, together with the RTL patch. The model gains ``GAIN_HOLD`` in its parameter set and ``ID`` version 2, and ``python3 model/cases.py`` regenerates every case in the copy. The testbench takes the root of its case folders from ``+cases=DIR`` (default ``tests/cases``), and the ECO's configuration runs the same twelve runs with the copy's root. No run was added. The new cases went into existing runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What the testbench asserts
+     - Run
+   * - hold in force
+     - every updating pixel keeps the gain it came in with, while its offset, the update count and ``m_pix_`` equal release 1.4's on the same inputs (model test)
+     - ``gaps`` frame 3, ``lms`` frame 5, ``registers`` frame 5, ``reset_pix`` frame 5, ``reset_apb`` frames 3 and 4
+   * - write in mid-frame
+     - ``LMS`` with new step shifts and ``GAIN_HOLD`` written 8,192 beats into frame 2. Frame 2 runs on the old set with gains moving, frame 3 on the new one. The run fails if the write completes after the frame's last raw beat
+     - ``gaps``
+   * - write under ``HOLD``
+     - frame 4 runs under ``HOLD`` with the new set staged and gains still moving, and frame 5 takes it once ``HOLD`` is cleared
+     - ``lms``
+   * - parity error with ``GAIN_HOLD`` set
+     - ``ERROR[4]`` and ``irq`` as before, and line 0 of the frame on reset values compared with ``expect_fallback.hex``, where updating pixels must move their gains
+     - ``registers``
+   * - ``rst_pix_n`` alone with the hold set
+     - the access in the first cycle after the reset, ``LMS`` still reading ``GAIN_HOLD``, and gains held once updates resume in frame 5
+     - ``reset_pix``
+   * - ``rst_apb_n`` alone with the hold set
+     - the access in the first cycle after the first reset reads ``LMS`` as 0x0000_1441 with two wait states, and a write of ``LMS`` in the first cycle after the synchronized release of the second takes effect
+     - ``reset_apb``
+   * - ``ID``
+     - bits 31:8 read 0x4E5502 at every run's first access and in the register map
+     - every run
+   * - workload with the hold clear
+     - release 1.4's expected files, one pixel per clock
+     - ``workload``
+
+``reset_pix`` now puts its blanking reset after frame 5 rather than frame 3, so that the hold can act in an updating frame first, and ``run.txt`` gains the keyword ``write_in_frame F ADDR DATA POS`` (an APB write once the raw source has sent POS beats of frame F). ``gaps`` takes four frames, ``lms`` and ``registers`` six. The model's new test ``tests/model/test_gain_hold.py`` holds hashes of release 1.4's expected files and shows that every run reproduces them, over the frames it shares with release 1.4, when the bit has no effect. Six new faults of the model (the hold ignored, not held under ``HOLD``, kept on a parameter error, freezing the offset too, a mid-frame write taking effect at once, the step shifts not held) are each caught by ``cases.py --mutants``.
+
+We saw the new checks fail on bad input. Release 1.4's RTL fails all twelve runs on ``ID`` and mismatches exactly where the hold acts, while ``workload``, ``stalls``, ``framing``, ``overrun``, ``shift_change`` and ``vote`` match release 1.4's results. The patched RTL fails against cases from each faulty model where that fault shows. The four checks of ``LMS`` after a reset cannot be made to fail without editing the RTL, so they were seen to fire in a scratch bench with their expectations inverted.
+
+On the patched copy all twelve runs pass in 17 s of simulation, with 97.1% of lines and 95.4% of branches covered. The sign-off command's mutant draw caught 29 of 30 general and 15 of 20 control mutants. A wider draw of our own over the four changed units found one survivor that the change concerns (the commit enable of ``gain_shift`` inverted), which the mid-frame and ``HOLD`` writes now catch by changing the step shifts too, and an inverted ``gain_hold_local`` is caught. Six survivors of that wider draw lie in release 1.4 logic that the change does not touch (``valid_9`` without reset, ``inside_y_high[3]``, ``raw_error`` stuck at 0 in ``any_error``, ``prevbin_seen`` without reset, ``vote_done`` stuck at 1 for ``status_votes``, ``admit_x`` equal to zero inverted in ``frame_begin``). They are listed here and left for a later round.
+
+The closed-loop model still cannot follow a blanking reset that leaves ``s_coef_`` and ``s_prev_`` filler in every later frame, which is why ``reset_pix`` ends with the frame after that reset, as in release 1.4.
+
 Netlist simulations
 -------------------
 

@@ -553,19 +553,6 @@ report_figures repair
 # LEGALIZATION AND GLOBAL ROUTE
 legalize_changed
 
-# The routing sessions hold every untouched net except those whose wires
-# cross a pin of a new cell, so they learn the new cells from this list.
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $::placed_before [$inst getName]]} {
-        lappend new_cells [$inst getName]
-    }
-}
-set list [open $::env(RESULTS_DIR)/5_eco_new_cells.txt w]
-puts $list [join $new_cells \n]
-close $list
-puts "[llength $new_cells] new cells"
-
 # A gate copy reaches its registers within 100 um and a free leaf within 150 um.
 foreach inst [list $gain_hold $gain_hold_local] {
     set leaf [[driver [pin_net $inst CLK]] getInst]
