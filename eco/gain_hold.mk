@@ -80,3 +80,10 @@ $(GAIN_HOLD)/6_final.gds: $(GAIN_HOLD)/5_eco.odb
 	$(ORFS_GAIN_HOLD) do-finish do-gds
 
 gain-hold-final: $(GAIN_HOLD)/6_final.gds
+
+# HAND-OFF
+# The views of the ECO database, written and checked by the same rules as
+# release 1.4's, into build/transom_nuc_gain_hold/handoff/.
+.PHONY: gain-hold-handoff
+gain-hold-handoff:
+	$(MAKE) --no-print-directory handoff handoff-check BUILD=$(GAIN_HOLD)
