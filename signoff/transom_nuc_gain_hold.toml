@@ -112,7 +112,7 @@ stage = "layout"
 reason = "scan flops and chains are inserted after synthesis, and scan_out is tied low in the RTL until the chains are stitched"
 
 [power]
-workload = "test=workload +cases=build/gain_hold/source/tests/cases"
+workload = "test=workload,cases=cases"
 
 # FROZEN
 # Release 1.4's routed database is the start. The ECO adds cells in free
