@@ -626,6 +626,8 @@ The expected size follows from the netlist difference.
      - 11 new nets and 23 that gain or lose a pin (two clock leaves, two scan enables, the reset, two chain links, ``staged_lms[1]``, five shared inputs of the commit cone, three select nets, five inputs of the ``ID`` term and the two old data nets of ``apb_prdata``), one per repair buffer, and up to ten held nets in the way of new pins
      - 53
 
+In the release run r26 the ECO added 17 cells (11 for the change and 6 repair buffers on the three long nets) and an antenna diode, and removed, resized and moved none. It rerouted 85 nets, the 40 that the edits and repair touched and 45 neighbours that the router moved, over the ceiling, which stays open.
+
 Sizes and margins
 -----------------
 

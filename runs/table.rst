@@ -267,3 +267,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 9 (cleared in detailed route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r26
+     - 88064ef (release 1.4), ECO at c01731e, sign-off at 3a399f5
+     - release run of release 1.5: release 1.4 rebuilt, then the gain-hold ECO on its routed database
+     - GDS, sign-off of both configurations and hand-off: release 1.4 SIGNOFF PASS with release bars, the ECO SIGNOFF OPEN on its rerouted-net goal
+     - +0.193
+     - 0.00
+     - +0.036
+     - none (ECO routed clean)
+     - 0
+     - 3,043.8 x 1,901.3
