@@ -13,7 +13,7 @@ ORFS_GAIN_HOLD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 GAIN_HOLD_INPUTS_source = $(GAIN_HOLD_PATCHES) $(RTL) $(wildcard tb/*.sv model/*.py tests/model/*.py tests/netlist/*.py tests/netlist/*.sv)
 GAIN_HOLD_INPUTS_synth = $(addprefix $(GAIN_HOLD_SOURCE)/,$(RTL)) constraints/$(DESIGN).sdc flow/config.mk flow/synth_names.tcl $(GRADE)/grade.mk
-GAIN_HOLD_INPUTS_eco = eco/gain_hold.mk eco/gain_hold.tcl $(INPUTS_eco)
+GAIN_HOLD_INPUTS_eco = eco/gain_hold.mk eco/gain_hold.tcl eco/gain_hold_route.tcl eco/gain_hold_route_session.tcl eco/gain_hold_route_check.tcl $(INPUTS_eco)
 
 .PHONY: gain-hold-source gain-hold-synth gain-hold gain-hold-final gain-hold-bench
 
@@ -60,12 +60,12 @@ $(GAIN_HOLD)/5_eco.odb: $(BUILD)/6_final.gds $(GAIN_HOLD)/1_synth.v $(GAIN_HOLD)
 	@mkdir -p $(GAIN_HOLD)/logs $(GAIN_HOLD)/reports $(GAIN_HOLD)/objects
 	GAIN_HOLD_START=$(BUILD)/6_final.odb \
 		$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=eco/gain_hold.tcl RUN_LOG_NAME_STEM=5_gain_hold run
-	$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_gain_hold_route run
+	$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=eco/gain_hold_route.tcl RUN_LOG_NAME_STEM=5_gain_hold_route run
 	$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_gain_hold_finish run
 	rm -f $(GAIN_HOLD)/5_eco_placed.odb
 	$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_gain_hold_hold run
 	if [ -f $(GAIN_HOLD)/5_eco_placed.odb ]; then \
-		$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_gain_hold_hold_route run && \
+		$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=eco/gain_hold_route.tcl RUN_LOG_NAME_STEM=5_gain_hold_hold_route run && \
 		$(ORFS_GAIN_HOLD) NUM_CORES=$(ECO_THREADS) RUN_SCRIPT=flow/eco_finish.tcl RUN_LOG_NAME_STEM=5_gain_hold_hold_finish run; \
 	fi
 	mv $(GAIN_HOLD)/5_eco.tmp.odb $@

@@ -553,6 +553,206 @@ report_figures repair
 # LEGALIZATION AND GLOBAL ROUTE
 legalize_changed
 
+clear_touched_nets
+
+# CLEAR SITES
+# A new cell on a site under li1 or met1 wires of a net that keeps its wire
+# can only be reached by moving those wires, and in r26 the router rerouted
+# 45 untouched nets beside the new pins. Each such cell moves to the nearest
+# run of free sites whose footprint, widened by 0.2 um, meets no li1 or met1
+# shape, with a free site on either side. The touched nets have no wires by
+# now, so every wire left is one that the routing sessions hold.
+source flow/trunk_hold.tcl
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $::placed_before [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+set margin [ord::microns_to_dbu 0.2]
+set search [ord::microns_to_dbu 40]
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+set windows [lmap inst $new_cells {
+    lassign [box_of $inst] x0 y0 x1 y1
+    list [expr {$x0 - $search}] [expr {$y0 - $search}] [expr {$x1 + $search}] [expr {$y1 + $search}]
+}]
+
+proc in_windows {box} {
+    foreach window $::windows {
+        if {[overlaps $box $window]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set wires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach shape [wire_shapes [$net getWire]] {
+        if {[lindex $shape 0] eq "via"} {
+            lassign $shape kind via x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ni {li1 met1}} continue
+                set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                if {[in_windows $rect]} {
+                    lappend wires $rect
+                }
+            }
+        } else {
+            lassign $shape kind layer x0 y0 x1 y1
+            if {[$layer getName] ni {li1 met1}} continue
+            set rect [list $x0 $y0 $x1 $y1]
+            if {[in_windows $rect]} {
+                lappend wires $rect
+            }
+        }
+    }
+}
+set cells {}
+foreach inst [$block getInsts] {
+    if {$inst in $new_cells} continue
+    set box [box_of $inst]
+    if {[in_windows $box]} {
+        lappend cells $box
+    }
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[in_windows $rect]} {
+        lappend cells $rect
+    }
+}
+puts "[llength $wires] li1 and met1 shapes and [llength $cells] cells near the new cells"
+
+proc clear {box} {
+    lassign $box x0 y0 x1 y1
+    set wide [list [expr {$x0 - $::margin}] [expr {$y0 - $::margin}] [expr {$x1 + $::margin}] [expr {$y1 + $::margin}]]
+    foreach wire $::wires {
+        if {[overlaps $wide $wire]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest clear origin in one row, or an empty list
+proc nearest_in_row {row width target} {
+    set site [[$row getSite] getWidth]
+    set row_box [$row getBBox]
+    set bottom [$row_box yMin]
+    set top [$row_box yMax]
+    set wide_bottom [expr {$bottom - $::margin}]
+    set wide_top [expr {$top + $::margin}]
+    # Origins that a cell or a wire rules out
+    set forbidden {}
+    foreach box $::cells {
+        lassign $box x0 y0 x1 y1
+        if {$y0 < $top && $bottom < $y1} {
+            lappend forbidden [list [expr {$x0 - $width - $site}] [expr {$x1 + $site}]]
+        }
+    }
+    foreach box $::wires {
+        lassign $box x0 y0 x1 y1
+        if {$y0 < $wide_top && $wide_bottom < $y1} {
+            lappend forbidden [list [expr {$x0 - $::margin - $width}] [expr {$x1 + $::margin}]]
+        }
+    }
+    set first [$row_box xMin]
+    set last [expr {[$row_box xMax] - $width}]
+    # Free stretches of origins between the forbidden open intervals
+    set stretches {}
+    set free_from $first
+    foreach span [lsort -integer -index 0 $forbidden] {
+        lassign $span low high
+        lappend stretches [list $free_from [expr {min($low, $last)}]]
+        set free_from [expr {max($free_from, $high)}]
+    }
+    lappend stretches [list $free_from $last]
+    set best {}
+    set best_distance 1e30
+    foreach stretch $stretches {
+        lassign $stretch low high
+        set left [expr {$first - (($first - $low) / $site) * $site}]
+        set right [expr {$first + (($high - $first) / $site) * $site}]
+        if {$left > $right} continue
+        foreach x [list [expr {$first + (($target - $first) / $site) * $site}] \
+                       [expr {$first - (($first - $target) / $site) * $site}]] {
+            set x [expr {min(max($x, $left), $right)}]
+            if {abs($x - $target) < $best_distance} {
+                set best $x
+                set best_distance [expr {abs($x - $target)}]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return {}
+    }
+    return [list $best $bottom [$row getOrient]]
+}
+
+set moves 0
+set kept {}
+set moving {}
+foreach inst $new_cells {
+    if {[clear [box_of $inst]]} {
+        lappend kept $inst
+        lappend cells [box_of $inst]
+    } else {
+        lappend moving $inst
+    }
+}
+foreach inst $moving {
+    lassign [$inst getLocation] target_x target_y
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    set best_distance 1e30
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_distance [expr {abs([$row_box yMin] - $target_y)}]
+        if {$row_distance > $search || $row_distance >= $best_distance} continue
+        set found [nearest_in_row $row $width $target_x]
+        if {![llength $found]} continue
+        set distance [expr {abs([lindex $found 0] - $target_x) + $row_distance}]
+        if {$distance < $best_distance} {
+            set best $found
+            set best_distance $distance
+        }
+    }
+    if {![llength $best]} {
+        error "No clear site within [ord::dbu_to_microns $search] um of [$inst getName]"
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    if {![clear [box_of $inst]]} {
+        error "[$inst getName] is not clear at $x $y"
+    }
+    lappend cells [box_of $inst]
+    incr moves
+    puts [format "Moved %s %.2f um to a clear site" [$inst getName] [ord::dbu_to_microns $best_distance]]
+}
+puts "[llength $kept] new cells stood clear, $moves moved to clear sites"
+check_placement -verbose
+
+# The routing sessions hold every net but the touched ones, and learn the new
+# cells from this list.
+set list [open $::env(RESULTS_DIR)/5_eco_new_cells.txt w]
+puts $list [join [lmap inst $new_cells {$inst getName}] \n]
+close $list
+
 # A gate copy reaches its registers within 100 um and a free leaf within 150 um.
 foreach inst [list $gain_hold $gain_hold_local] {
     set leaf [[driver [pin_net $inst CLK]] getInst]
@@ -565,9 +765,8 @@ foreach inst [list $gain_hold $gain_hold_local] {
     }
     puts [format "%s stands %.1f um from its leaf %s" [register_name $inst] $distance [$leaf getName]]
 }
-clear_touched_nets
 global_route -end_incremental -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_gain_hold.rpt
 
-# Routing runs in sessions of its own (flow/eco_route.tcl).
+# Routing runs in sessions of its own (eco/gain_hold_route.tcl).
 write_db $::env(RESULTS_DIR)/5_eco_placed.odb
