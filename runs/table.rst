@@ -277,3 +277,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - none (ECO routed clean)
      - 0
      - 3,043.8 x 1,901.3
+   * - r27
+     - 5b10c3e (release 1.4), ECO scripts as in 73888b6
+     - run of release 1.5, whose commits were lost with its machine: release 1.4 rebuilt in the project's checkout, the gain-hold ECO with new cells on clear sites, every untouched net held, and a check after each routing session
+     - GDS, sign-off of both configurations with release bars and hand-off: release 1.4 SIGNOFF PASS, the ECO SIGNOFF PASS, both with the lock compared
+     - +0.191
+     - 0.00
+     - +0.036
+     - none (ECO routed clean after one cleared spacing error)
+     - 0
+     - 3,043.8 x 1,901.3
