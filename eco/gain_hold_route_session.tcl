@@ -103,7 +103,11 @@ foreach name $new_names {
 }
 
 proc crosses_new_pin {wire} {
-    foreach shape [wire_shapes $wire] {
+    set shapes [wire_shapes $wire]
+    foreach patch [wire_patches $wire] {
+        lappend shapes [list wire {*}$patch]
+    }
+    foreach shape $shapes {
         if {[lindex $shape 0] eq "via"} {
             lassign $shape kind via x0 y0
             if {[[$via getBottomLayer] getName] ni {li1 met1}} continue
@@ -123,6 +127,60 @@ proc crosses_new_pin {wire} {
     return 0
 }
 
+# PATCHES OF HELD NETS
+# A wire's min-area patches (RECT in DEF) are no path shapes, so holding a
+# net as a special net dropped them. In r27 and r28 the router then laid a
+# new met3 pad 0.135 um from a held patch of net13841, which only the check
+# after routing found. The patches are held as special boxes too. Their
+# offsets are read from the wire's raw opcodes (14 for a rect, 11 for each
+# further operand), since the decoder's getRect takes output arguments that
+# Tcl cannot pass, and their point and layer from the decoder.
+proc wire_patches {wire} {
+    set offsets {}
+    set count [$wire length]
+    for {set index 0} {$index < $count} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+            lappend offsets [lmap step {0 1 2 3} {$wire getData [expr {$index + $step}]}]
+        }
+    }
+    set patches {}
+    if {![llength $offsets]} {
+        return $patches
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {0 0}
+    while {[set opcode [$decoder next]] != 12} {
+        if {$opcode == 4 || $opcode == 5} {
+            set point [lrange [$decoder getPoint] 0 1]
+        } elseif {$opcode == 8} {
+            lassign $point x y
+            lassign [lindex $offsets [llength $patches]] dx0 dy0 dx1 dy1
+            lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    if {[llength $patches] != [llength $offsets]} {
+        error "wire of [[$wire getNet] getName]: [llength $offsets] rect opcodes, [llength $patches] rects decoded"
+    }
+    return $patches
+}
+
+proc hold_patches {held} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {name kept} $held {
+        set net [$block findNet $name]
+        set swire [lindex [$net getSWires] 0]
+        foreach patch [wire_patches [lindex $kept 0]] {
+            lassign $patch layer x0 y0 x1 y1
+            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+            lappend ::held_shapes $patch
+            incr count
+        }
+    }
+    puts "Held $count patches"
+}
+
 set trunk {}
 foreach net [lindex [clock_network {clk_pix clk_apb}] 0] {
     if {[$net getWire] ne "NULL"} {
@@ -130,6 +188,7 @@ foreach net [lindex [clock_network {clk_pix clk_apb}] 0] {
     }
 }
 set held_trunk [hold_trunk_nets $trunk]
+hold_patches $held_trunk
 set obstructions [draw_trunk_spacing]
 set others {}
 set crossing 0
@@ -151,6 +210,7 @@ foreach net [$block getNets] {
     }
 }
 set held_others [hold_trunk_nets $others]
+hold_patches $held_others
 drop_access_points
 
 # CONGESTION MARKS
