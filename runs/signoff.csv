@@ -21,11 +21,11 @@ transom_nuc_gain_hold,core_area_um2,5.78715e+06
 transom_nuc_gain_hold,die_area_um2,5.8919e+06
 transom_nuc_gain_hold,excepted_endpoints,4566
 transom_nuc_gain_hold,exceptions,14
-transom_nuc_gain_hold,hold_slack_ns,0.036139
+transom_nuc_gain_hold,hold_slack_ns,0.036131
 transom_nuc_gain_hold,max_delays_ns,16
 transom_nuc_gain_hold,period_ns,12.36
-transom_nuc_gain_hold,power_mw,155.031
-transom_nuc_gain_hold,setup_slack_ns,0.193151
+transom_nuc_gain_hold,power_mw,155.034
+transom_nuc_gain_hold,setup_slack_ns,0.191024
 transom_nuc_gain_hold,synth_cells,38180
 transom_nuc_gain_hold,timed_endpoints,50279
-transom_nuc_gain_hold,wire_length_um,2.7603e+06
+transom_nuc_gain_hold,wire_length_um,2.76074e+06
