@@ -287,3 +287,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - none (ECO routed clean after one cleared spacing error)
      - 0
      - 3,043.8 x 1,901.3
+   * - r28
+     - 7350e4d (release 1.4 and record), 622cd05 (ECO and release sign-off)
+     - release run of release 1.5: release 1.4 rebuilt in the project's checkout, the gain-hold ECO with held nets' min-area patches held as special boxes
+     - GDS, sign-off of both configurations with release bars and hand-off: release 1.4 SIGNOFF PASS, the ECO SIGNOFF PASS, both with the lock compared
+     - +0.191
+     - 0.00
+     - +0.036
+     - none (ECO routed clean in its first session)
+     - 0
+     - 3,043.8 x 1,901.3
