@@ -8,13 +8,13 @@ Every figure below comes from run r25, the release run of release 1.4, on whose 
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4's routed database with the gain-hold ECO (run r26). For the chip team the changes are these.
+Release 1.5 is release 1.4's routed database with the gain-hold ECO (run r28). For the chip team the changes are these.
 
 * ``LMS[1]`` is ``GAIN_HOLD``. It was reserved, reads as written and counts in the parity as before, and the register's reset value stays 0x0000_1441. Software that never sets it sees release 1.4's behaviour. With it set, updating pixels refine their offsets and send their gains out on ``m_coef_`` unchanged, and the DMA sees the same beats, ``tkeep`` and order as before.
 * ``ID`` reads 0x4E55_02\ *nn* (version 2).
 * Ports, pins, pin order, outline and the placement of every cell of release 1.4 are unchanged, as the sign-off command's frozen table shows (7 of 7 items). The abstract is 3,064.355 x 1,922.720 um with the same 376 signal pins.
-* The Liberty models keep their pins and their tables. Table entries moved by 0.227 ns at most at ss and 0.043 ns at ff, since the ECO rerouted 85 nets, and the models stand within 0.001 ns of the block's own timing at both corners. We did not trace the largest changes to their arcs.
-* Setup is +0.193 ns at ss and hold +0.036 ns at ff, power 155.0 mW at tt (est.), and the ``clk_pix`` insertion 2.71 to 3.31 ns at ss, as in release 1.4.
+* The Liberty models keep their 592 arcs and their pins. The arcs that changed are those of the APB address inputs, which now also reach ``apb_prdata[9:8]`` through the ``ID`` term. The largest change is the setup of ``apb_paddr[5]``, 0.401 ns later at ss (5.00 to 5.40 ns) and 0.048 ns at ff, still under the 5.46 ns that ``apb_psel`` already needs. The address hold arcs moved by 0.043 ns at most. The clock-to-output arcs moved by 0.010 ns at most, that of ``apb_prdata[2]`` at ss, whose output net gained 2 fF of coupling from two rerouted address nets of the ``ID`` term. The models stand within 0.001 ns of the block's own timing at both corners.
+* Setup is +0.191 ns at ss and hold +0.036 ns at ff, power 155.0 mW at tt (est.), and the ``clk_pix`` insertion 2.71 to 3.31 ns at ss, as in release 1.4.
 
 The views are in ``build/transom_nuc_gain_hold/handoff/``, written by ``make gain-hold-handoff``. The rest of these notes gives release 1.4's figures from r25, which release 1.5 repeats except where this section says otherwise.
 

@@ -606,7 +606,7 @@ The ECO
 * It finds the nand3 of ``valid_9``, ``allow_9`` and ``pass_9``, adds a nor2 and an or2 of its output and ``gain_hold_local``, and moves to them the loads of the select, in either polarity, whose every path leads to ``out_gain``. A load that also leads elsewhere stops the script.
 * It finds the register bank's load enable and its two nor4 of address bits, and adds the ``ID`` term (an and4bb and an and2) with an and2b in front of ``apb_prdata[8]`` and an or2 in front of ``apb_prdata[9]``.
 
-Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. A legal site can still lie under li1 and met1 wires of untouched nets, where a filler stood, and the router then moves those wires to reach the new pins. Each new cell whose footprint, widened by 0.2 um, meets such a wire therefore moves to the nearest run of free sites that meets none, with a free site on either side, within 40 um of its legal site. Only the touched nets lose their wires. The routing sessions (``eco/gain_hold_route.tcl``) run each in an OpenROAD session of its own, as in release 1.4's round, and hold as special nets every net that keeps its wire, the trunk nets with their rule's spacing, so that the router cannot rip up a neighbour. A net with li1 or met1 within 0.2 um of a pin of a cell that the sessions place themselves, an antenna diode or a hold buffer, is routed again instead. After each session a second OpenROAD session reads the written database and checks the area of every net that was routed, with the router's own checker and every net an ordinary wire again, since in r27 the router counted no violation beside a held via pad that sign-off's checks found. Violations between new and held wires clear the held nets that they name, and a new session starts. Fill, extraction and GDS follow.
+Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. A legal site can still lie under li1 and met1 wires of untouched nets, where a filler stood, and the router then moves those wires to reach the new pins. Each new cell whose footprint, widened by 0.2 um, meets such a wire therefore moves to the nearest run of free sites that meets none, with a free site on either side, within 40 um of its legal site. Only the touched nets lose their wires. The routing sessions (``eco/gain_hold_route.tcl``) run each in an OpenROAD session of its own, as in release 1.4's round, and hold as special nets every net that keeps its wire, the trunk nets with their rule's spacing, so that the router cannot rip up a neighbour. A net with li1 or met1 within 0.2 um of a pin of a cell that the sessions place themselves, an antenna diode or a hold buffer, is routed again instead. A held net keeps its min-area patches as special boxes too. They are no path shapes of its wire, and in r27 the router, which saw the held net without them, laid a new met3 pad 0.135 um from one. After each session a second OpenROAD session reads the written database and checks the area of every net that was routed, with the router's own checker and every net an ordinary wire again. Violations between new and held wires clear the held nets that they name, and a new session starts. With the patches held it found none in r28. Fill, extraction and GDS follow.
 
 The expected size follows from the netlist difference.
 
@@ -626,7 +626,7 @@ The expected size follows from the netlist difference.
      - 11 new nets and 23 that gain or lose a pin (two clock leaves, two scan enables, the reset, two chain links, ``staged_lms[1]``, five shared inputs of the commit cone, three select nets, five inputs of the ``ID`` term and the two old data nets of ``apb_prdata``), one per repair buffer, and up to ten held nets in the way of new pins
      - 53
 
-In r26 the ECO added 17 cells (11 for the change and 6 repair buffers on the three long nets) and an antenna diode, and rerouted 85 nets, the 40 that the edits and repair touched and 45 neighbours that the router moved. In the release run r27, with new cells on clear sites and every untouched net held, it added the same 17 cells and a diode, removed, resized and moved none, and rerouted 41 nets, the 40 touched ones and ``net13841``, which the check after routing cleared for a spacing error beside it. Sixteen of the 17 cells moved from their legal sites to clear ones, 0.46 to 39.5 um.
+In r26 the ECO added 17 cells (11 for the change and 6 repair buffers on the three long nets) and an antenna diode, and rerouted 85 nets, the 40 that the edits and repair touched and 45 neighbours that the router moved. In r27, with new cells on clear sites and every untouched net held, it added the same 17 cells and a diode, removed, resized and moved none, and rerouted 41 nets, the 40 touched ones and ``net13841``, which the check after routing cleared for a spacing error beside a patch that was not held. Sixteen of the 17 cells moved from their legal sites to clear ones, 0.46 to 39.5 um. In the release run r28, with the patches held, it added and moved the same cells and rerouted the 40 touched nets alone, 13 under the ceiling.
 
 Sizes and margins
 -----------------
