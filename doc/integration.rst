@@ -312,7 +312,7 @@ For frame n + 1 the DMA works in this order:
 * On the vote done of frame n (``IRQ_STATUS[0]``, within 16 ``clk_apb`` cycles of the event), it reads ``SHIFT`` and starts the ``s_prev_`` fetch of frame n + 1 with that shift.
 * It starts ``s_coef_`` and ``s_prev_`` of frame n + 1 from a beat with ``tuser`` and presents both before the raw start of frame of n + 1. The block holds their start-of-frame beats until the raw start of frame is accepted. With the frame timing's blanking the DMA has at least 12,216 clocks from the vote done to the raw start of frame.
 * It presents ``s_prevbin_`` with frame n's binned output, which ``m_bin_`` has delivered whole by the vote done. The block holds its start of frame until the vote of frame n is done, because the band still holds rows that frame n's last block row needs.
-* It takes ``m_pix_``, ``m_coef_`` and ``m_bin_`` without stalling for long. Each has a 16-entry buffer, and a sink that stalls past it holds back the raw input, not the data.
+* It takes ``m_pix_``, ``m_coef_`` and ``m_bin_`` without stalling for long. Each has a 16-entry buffer. At one pixel per clock, a sink that leaves more than 8 words waiting on ``m_pix_``, 7 on ``m_coef_`` or 12 on ``m_bin_`` holds back the raw input, not the data.
 
 ``s_coef_`` may run up to one 512-pixel tile ahead of the pixels. A missing or late input never hangs the block, because positions that a stream cannot give are filled at one per clock. A stream that has sent no beat of a frame yet is waited for, since that is ordinary DMA latency.
 

@@ -149,7 +149,7 @@ Pixels are sent in raster order. ``s_prev_`` carries, for the current pixel (x, 
 Throughput
 ~~~~~~~~~~
 
-The block accepts one raw pixel in every clock in which ``s_raw_tvalid`` is high, so long as ``s_coef_`` and ``s_prev_`` keep pace, every output is taken within its buffer's depth, and the vertical blanking is at least the minimum of the specification (8,520 clocks in the worst case, against 20,736 in the frame timing). ``s_raw_tready`` falls only while the block waits for another input or an output, while a start of frame is held, and during a reset.
+The block accepts one raw pixel in every clock in which ``s_raw_tvalid`` is high, so long as ``s_coef_`` and ``s_prev_`` keep pace, no more than 8 words wait in the ``m_pix_`` buffer, 7 in the ``m_coef_`` buffer and 12 in the ``m_bin_`` buffer, and the vertical blanking is at least the minimum of the specification (8,520 clocks in the worst case, against 20,736 in the frame timing). ``s_raw_tready`` falls only while the block waits for another input or an output, while a start of frame is held, and during a reset.
 
 A start of frame on ``s_raw_`` is accepted only when the previous frame has been admitted whole, its vote is done, and the parameters are staged. ``s_coef_`` and ``s_prev_`` hold their start-of-frame beat until the raw start of frame has been accepted. ``s_prevbin_`` holds its start-of-frame beat until the vote of the frame in progress is done.
 
@@ -264,7 +264,9 @@ The registers are copied to a staged set in the pixel domain over and over, each
 
 ``LMS[1]``, ``GAIN_HOLD``, is a parameter like the rest of ``LMS`` and comes into force by the same rules. Its reset value is 0, so a frame that runs on the reset values runs with it clear. That is a frame with a parameter error, and after ``rst_pix_n`` every frame up to the first start of frame accepted with ``HOLD`` clear. With ``HOLD`` set through a pixel-domain reset, the gains therefore refine again once updates resume, whatever ``LMS`` reads, until ``HOLD`` is cleared.
 
-A write that completes 0.5 us before the start of frame is accepted is in force in that frame. A later write may or may not be, but a frame never runs on part of a copy, and tau squared and cubed always belong to the tau in force. To change several registers for the same frame, set ``HOLD``, write them, and clear ``HOLD``.
+A write that completes 0.5 us before the start of frame is accepted is in force in that frame. A later write may or may not be, but a frame never runs on part of a copy, and tau squared and cubed always belong to the tau in force. To change several registers for the same frame, set ``HOLD``, write them, and clear ``HOLD``. A start of frame accepted less than 0.5 us after ``rst_apb_n`` rises may still run on the set staged before the reset.
+
+Change ``GEOMETRY`` only in a ``HOLD`` group that also clears the update enable (``LMS[0]``), and set the enable again after two frames on the new geometry.
 
 Gain hold
 ~~~~~~~~~
@@ -306,7 +308,9 @@ Resets
 
 ``rst_pix_n`` alone stops the pixel domain at once. Every ``tready`` and ``tvalid`` falls, beats in the skid buffers and the pipeline are lost, and an output frame in progress is cut short. Every output port is known from the reset on. ``tdata``, ``tuser``, ``tlast`` and ``m_coef_tkeep`` of the three output streams are low until their first beat. After the reset every input drops beats until its next ``tuser``, and every output starts with a whole frame. The registers keep their values, and the first start of frame is accepted once the staged set has been refreshed. The two frames after the reset make no update.
 
-``rst_apb_n`` alone returns the registers to their reset values and clears the sticky bits. Streaming goes on. The crossing stays idle while either domain is in reset, and the staged set is refreshed from the reset values afterwards. The pixel domain treats the frame in progress as unclean, so the two frames after the reset make no update.
+``rst_pix_n`` must stay low for at least four ``clk_apb`` cycles (80 ns). Pixel status reads as reset from four ``clk_apb`` cycles after it falls until the crossing restarts.
+
+``rst_apb_n`` alone returns the registers to their reset values and clears the sticky bits. Streaming goes on. The crossing stays idle while either domain is in reset, and the staged set is refreshed from the reset values afterwards. The pixel domain treats the frame in progress as unclean, so the two frames after the reset make no update. Events of the pixel domain during the reset are held. They reach ``ERROR`` and ``IRQ_STATUS``, and ``SHIFT``, ``FRAME_COUNT`` and ``STATUS`` show the pixel domain's values again, within 0.5 us of ``rst_apb_n`` rising.
 
 Updates
 -------

@@ -199,7 +199,7 @@ A frame opens when its raw start of frame is accepted. The ``s_prevbin_`` frame 
 
 Until the first raw start of frame after a pixel-domain reset has been accepted, beats that the trackers drop are not framing errors, since the DMA is expected to be in mid-frame. When a frame opens while the ``s_coef_`` or ``s_prev_`` tracker is dropping, that stream is filler for the whole frame and its framing error is raised then. Updates therefore start in the third frame after an ordinary reset.
 
-That stream's own start of frame can still come while the frame runs, for instance when a stray beat without ``tuser`` in the blanking turned the tracker to dropping just before the open. The first ``tuser`` that the tracker meets before the last position of the frame has been admitted is taken as this late start of frame. The tracker drops it with the rest of that frame, H lines counted by ``tlast``, and then waits for the next start of frame as an aligned stream does. A ``tuser`` that comes before those H lines have ended stops the drop and is kept for the next frame. Since the tracker waits rather than drops after the late frame, a DMA that keeps the same late timing frame after frame is simply waited for from the next frame on. A ``tuser`` met after the last position has been admitted is kept, because it is the next frame's start of frame, fetched early in the blanking. A late stream therefore costs one flagged frame of filler, and the next frame is aligned again.
+That stream's own start of frame can still come while the frame runs, for instance when a stray beat without ``tuser`` in the blanking turned the tracker to dropping just before the open. The first ``tuser`` that the tracker meets before the last position of the frame has been admitted is taken as this late start of frame. The tracker drops it with the rest of that frame, H lines counted by ``tlast``, and then waits for the next start of frame as an aligned stream does. A ``tuser`` that comes before those H lines have ended stops the drop and is kept for the next frame without a further framing error. Since the tracker waits rather than drops after the late frame, a DMA that keeps the same late timing frame after frame is simply waited for from the next frame on. A ``tuser`` met after the last position has been admitted is kept, because it is the next frame's start of frame, fetched early in the blanking. A late stream therefore costs one flagged frame of filler, and the next frame is aligned again.
 
 The next frame is aligned when the beats of the late frame, which the tracker drops at one a clock, have ended before the next raw start of frame. A stream that sends its W x H beats at one a clock takes 1,310,720 clocks at 1280 x 1024, against a frame period of 1,347,840 clocks, so at the frame timing its start of frame may come up to 37,120 clocks (28.6 lines) after the raw one. A stream later than that is still in mid-frame at the next open. That frame is then filler again with its framing error, and the next start of frame that comes while it runs is dropped as its late one, so the stream realigns once its lateness falls under that figure.
 
@@ -266,9 +266,9 @@ Let R = (``SAD_COLUMNS`` - 1) / 2, the search range in binned pixels. For block 
 
 with cur the current binned frame and prev the previous one. A candidate is valid when its window lies inside the binned frame, so a corner block has (R + 1)^2 valid candidates. The block's shift is the valid candidate with the smallest SAD, ties going to the smaller shift: the smaller ``|dx| + |dy|``, then the smaller signed dy, then the smaller signed dx.
 
-Block row k starts when binned rows 8k to 8k + 7 are in ``ring``, the band holds previous rows up to min(8k + 7 + R, H / 8 - 1), and block row k - 1 has finished. Its blocks are matched from west to east. Each block is loaded from ``ring`` into a register block buffer (sixteen words), then run through ``SAD_COLUMNS`` columns, one per dx. A step takes one block row i at one dy, reads the reference row segment of 8 + 2R pixels from ``band0`` and ``band1`` (two words from each per clock), and adds the row's eight absolute differences into the column's accumulator for that dy. A block takes 8 ``SAD_COLUMNS`` steps and at most 320 clocks.
+Block row k starts when binned rows 8k to 8k + 7 are in ``ring``, the band holds previous rows up to min(8k + 7 + R, H / 8 - 1), and block row k - 1 has finished or been abandoned. Its blocks are matched from west to east. Each block is loaded from ``ring`` into a register block buffer (sixteen words), then run through ``SAD_COLUMNS`` columns, one per dx. A step takes one block row i at one dy, reads the reference row segment of 8 + 2R pixels from ``band0`` and ``band1`` (two words from each per clock), and adds the row's eight absolute differences into the column's accumulator for that dy. A block takes 8 ``SAD_COLUMNS`` steps and at most 320 clocks.
 
-A block row's shifts enter the vote only when the whole row has finished. A block row is abandoned (an overrun) when it has not finished by the time the first word of binned row 8k + 12 is written, or, for the last block row, by its deadline. An abandoned or never-started row casts no vote, flags every region it covers, and sets ``ERROR[5]``.
+A block row's shifts enter the vote only when the whole row has finished. A block row is abandoned (an overrun) when it has not finished by the time the first word of binned row 8k + 12 is written, or, for the last block row, by its deadline. An abandoned or never-started row casts no vote, flags every region it covers, and sets ``ERROR[5]``. A band word that ``s_prevbin_`` gave as filler is not written, so the vote and the flags of that frame are not defined. The frame is unclean.
 
 Vote
 ~~~~
@@ -278,7 +278,7 @@ The histogram has one counter per candidate. When the frame's last block row is 
 Region flags
 ~~~~~~~~~~~~
 
-While block (k, b) is matched, the residual at the shift in force (the S(n - 1) of frame n) is summed for each of its 16 regions of 2 x 2 binned pixels. A region is flagged (bit set) when its residual exceeds the motion threshold, or when its reference at that shift lies outside the binned frame. The 16 flags of a block go into ``flags`` as one half word, at address k x ceil(W / 128) + b / 2, half b mod 2, bit 4 (row within the block) + column. One word never holds two block rows, so a flag write never meets an LMS read on one word.
+While block (k, b) is matched, the residual at the shift in force (the S(n - 1) of frame n) is summed for each of its 16 regions of 2 x 2 binned pixels. A region is flagged (bit set) when its residual exceeds the motion threshold, or when any pixel of its reference at that shift lies outside the binned frame. The 16 flags of a block go into ``flags`` as one half word, at address k x ceil(W / 128) + b / 2, half b mod 2, bit 4 (row within the block) + column. One word never holds two block rows, so a flag write never meets an LMS read on one word.
 
 Frame n + 1 reads the flags of frame n for its pixels. A frame's flags are measured at S(n - 1) and applied with S(n), which agree only when the shift held still, so an update also needs S(n) = S(n - 1).
 
