@@ -132,8 +132,6 @@ check-placed: $(BUILD)/placed.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb --out build/signoff_early
 
-include eco/gain_hold.mk
-
 # SIGN-OFF
 # The command judges the routed block in both modes. Our own scripts then
 # cover what it does not: the trunk report, the scan-shift and four-state
@@ -141,12 +139,8 @@ include eco/gain_hold.mk
 # on a bad input that it must reject. Every step runs, and the target fails
 # at the end if any of them failed.
 # SIGNOFF_ARGS passes options such as --record or -j to the command.
-# The gain-hold ECO of release 1.5 is judged in the same run, by its own
-# configuration and by the same scripts, the four-state run from the patched
-# copy, since its ID reads version 2.
 NETLIST = $(BUILD)/6_final.v
-GAIN_HOLD_NETLIST = $(GAIN_HOLD)/6_final.v
-signoff: $(BUILD)/6_final.gds $(GAIN_HOLD)/6_final.gds
+signoff: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python -no_init -exit -threads 1 flow/trunk_report.py $(BUILD)/6_final.odb \
@@ -165,25 +159,6 @@ signoff: $(BUILD)/6_final.gds $(GAIN_HOLD)/6_final.gds
 		$(OPENROAD_RUN) flow/figures.tcl || status=1; \
 	done; \
 	FIGURES_DB=$(BUILD)/6_final.odb sh tests/figures/run.sh || status=1; \
-	signoff run signoff/$(DESIGN)_gain_hold.toml --out build/signoff_gain_hold $(SIGNOFF_ARGS) || status=1; \
-	$(OPENROAD) -python -no_init -exit -threads 1 flow/trunk_report.py $(GAIN_HOLD)/6_final.odb \
-		--out $(GAIN_HOLD)/reports/trunk_report.txt || status=1; \
-	$(OPENROAD) -python -no_init -exit -threads 1 flow/trunk_report.py $(GAIN_HOLD)/6_final.odb \
-		--out $(GAIN_HOLD)/reports/trunk_report_fault.txt --expect-fail || status=1; \
-	python3 tests/netlist/scan_shift.py $(GAIN_HOLD_NETLIST) --work build/netlist/scan_shift_gain_hold || status=1; \
-	python3 tests/netlist/scan_shift.py $(GAIN_HOLD_NETLIST) --work build/netlist/scan_shift_gain_hold --break \
-		> $(GAIN_HOLD)/reports/scan_shift_broken.txt 2>&1; \
-		test $$? -eq 1 || { echo "scan shift did not reject a broken chain"; status=1; }; \
-	python3 $(GAIN_HOLD_SOURCE)/tests/netlist/four_state.py $(GAIN_HOLD_NETLIST) --work build/netlist/four_state_gain_hold || status=1; \
-	python3 $(GAIN_HOLD_SOURCE)/tests/netlist/four_state.py $(GAIN_HOLD_NETLIST) --work build/netlist/four_state_gain_hold \
-		--no-reset > $(GAIN_HOLD)/reports/four_state_no_reset.txt 2>&1; \
-		test $$? -eq 1 || { echo "four-state run did not reject a netlist without reset"; status=1; }; \
-	for corner in slow fast; do \
-		FIGURES_DB=$(GAIN_HOLD)/6_final.odb FIGURES_SPEF=$(GAIN_HOLD)/6_final.spef GRADE_TCL=$(GRADE)/grade.tcl \
-		FIGURES_CORNER=$$corner FIGURES_OUT=$(GAIN_HOLD)/reports/figures_$$corner.txt \
-		$(OPENROAD_RUN) flow/figures.tcl || status=1; \
-	done; \
-	FIGURES_DB=$(GAIN_HOLD)/6_final.odb FIGURES_SCRATCH=build/figures/gain_hold_tests sh tests/figures/run.sh || status=1; \
 	exit $$status
 
 # ROUTED ECO AND HAND-OFF
@@ -200,7 +175,6 @@ test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench || status=1; \
 	python3 model/cases.py --check || status=1; \
 	python3 tests/model/run.py || status=1; \
-	$(MAKE) gain-hold-bench || status=1; \
 	$(MAKE) grade && \
 	python3 flow/check_grade.py && \
 	python3 flow/check_grade.py --expect-fail tests/cases/sdc/no_grade.sdc && \

@@ -23,8 +23,8 @@ def tau(value):
     return with_parity(value & 0xFFFF)
 
 
-def lms(offset_step, gain_step, enable=1):
-    return with_parity(enable | offset_step << 4 | gain_step << 8)
+def lms(offset_step, gain_step, enable=1, gain_hold=0):
+    return with_parity(enable | gain_hold << 1 | offset_step << 4 | gain_step << 8)
 
 
 def gates(gradient, motion, reserved=0):
@@ -37,6 +37,10 @@ def binning(shift):
 
 def write(frame, address, value):
     return ("write", frame, address, value, 0)
+
+
+def write_in_frame(frame, address, value, position):
+    return ("write_in_frame", frame, address, value, position)
 
 
 def base(scene):
@@ -55,6 +59,8 @@ STALL_CLOCKS = 1000  # the bench's long stalls and starvations
 # The reset_apb run carries one too. Its frame 4 starts inside an APB reset, after the reset but before the
 # pixel domain can see it: the main set takes the history of before the reset for that frame's updates, the
 # other takes it cleared. Both run frame 4 on the set staged before the reset.
+# The registers run also carries expect_fallback.hex, line 0 of m_pix_ and of m_coef_ in the frame that the bench
+# starts after the run on an LMS of the wrong parity. That frame runs on the reset values, GAIN_HOLD clear.
 def frames_with(records, attribute):
     return [r.index for r in records if getattr(r, attribute)]
 
@@ -84,6 +90,11 @@ def check_workload(records):
            "workload: the west block decides frame 2 on a shift with bit 1 of dy + R set")
 
 
+def held_gains(record):
+    return record.gate_open and record.parameters.gain_hold and record.gain_changes == 0 \
+        and record.offset_changes > 0
+
+
 def check_update_in_frame_2(records):
     pixels = records[2].parameters.width * records[2].parameters.height
     expect(frames_with(records, "changed") == [2], "updates in frame 2 only")
@@ -103,11 +114,20 @@ def check_overrun(records):
     expect(records[1].global_shift == (1, 0), "overrun: frame 1 votes the pan")
 
 
+def check_gaps(records):
+    expect(frames_with(records, "changed") == [2, 3], "gaps: updates in frames 2 and 3")
+    expect(not records[2].parameters.gain_hold and records[2].parameters.gain_step == 18
+           and records[2].gain_changes > 0, "gaps: the LMS written while frame 2 runs is not in force in it")
+    expect(held_gains(records[3]) and records[3].parameters.gain_step == 17,
+           "gaps: frame 3 takes the new steps and refines the offsets alone")
+
+
 def check_reset_pix(records):
     expect(records[2].cut and records[2].mask == 0, "reset_pix: frame 2 is cut")
-    expect(frames_with(records, "changed") == [], "reset_pix: no update after the resets")
+    expect(frames_with(records, "changed") == [5], "reset_pix: updates in the third frame after the reset only")
+    expect(held_gains(records[5]), "reset_pix: frame 5 refines the offsets alone")
     expect(records[3].error == 0, "reset_pix: the beats dropped before the first start of frame are no errors")
-    expect(records[4].error == 0x06 and records[4].keep_low == 128 * 128,
+    expect(records[6].error == 0x06 and records[6].keep_low == 128 * 128,
            "reset_pix: s_coef_ and s_prev_ are filler in the frame after the blanking reset")
 
 
@@ -115,6 +135,7 @@ def check_reset_apb(records):
     expect(frames_with(records, "changed") == [3, 4], "reset_apb: updates resume in frame 3")
     expect(records[4].parameters == records[3].parameters and records[4].parameters.tau == SCENE_TAU[1],
            "reset_apb: frame 4 starts inside an APB reset on the set staged before it")
+    expect(held_gains(records[3]) and held_gains(records[4]), "reset_apb: frames 3 and 4 refine the offsets alone")
 
 
 def check_late_start(records):
@@ -135,16 +156,21 @@ def check_shift_change(records):
 
 
 def check_registers(records):
-    expect(frames_with(records, "changed") == [2], "registers: updates in frame 2")
+    expect(frames_with(records, "changed") == [2, 5], "registers: updates in frames 2 and 5")
     held, landed = records[1].parameters, records[2].parameters
     expect(held.tau == SCENE_TAU[1] and held.binning_shift == 12, "registers: frame 1 runs on the held set")
     expect(landed.tau == -32768 and landed.tau2 == 32767 and landed.binning_shift == 10,
            "registers: the group lands in frame 2")
+    expect(records[2].gain_changes > 0 and held_gains(records[5]), "registers: frame 5 refines the offsets alone")
+    expect(len(records[-1].fallback_lines) == 2, "registers: line 0 of the frame on reset values")
 
 
 def check_lms(records):
-    expect(frames_with(records, "changed") == [3, 4], "lms: updates in frames 3 and 4")
+    expect(frames_with(records, "changed") == [3, 4, 5], "lms: updates in frames 3 to 5")
     expect(records[4].parameters == records[3].parameters, "lms: frame 4 runs on the held set")
+    expect(records[4].gain_changes > 0, "lms: the gain hold written under HOLD is not in force in frame 4")
+    expect(held_gains(records[5]) and records[5].parameters.gradient_threshold == 40
+           and records[5].parameters.gain_step == 17, "lms: frame 5 takes the staged set and refines the offsets alone")
     expect(records[4].residual_rms < records[3].residual_rms - 5, "lms: the residual falls")
 
 
@@ -163,11 +189,13 @@ RUNS = [
          summary="1280-pixel lines at the frame timing; the west half of each period moves in frame 1, which "
                  "votes (0, 0) on a tie; frame 2 updates, and every quadrant moves by its own shift, the north-west "
                  "one by (0, 2)"),
-    dict(name="gaps", scene=1, frames=3, timing=SMALL_TIMING, modes=[("gaps", 1)],
-         events=base(1) + [write(0, LMS, lms(2, 18))],
-         points=["round_down", "gradient_ignored", "flags_ignored"],
-         check=check_update_in_frame_2,
-         summary="one-cycle gaps inside pixel pairs on every input while frame 2 updates"),
+    dict(name="gaps", scene=1, frames=4, timing=SMALL_TIMING, modes=[("gaps", 1)],
+         events=base(1) + [write(0, LMS, lms(2, 18)), write_in_frame(2, LMS, lms(3, 17, gain_hold=1), 64 * 128)],
+         points=["round_down", "gradient_ignored", "flags_ignored", "gain_hold_ignored", "frame_write_at_once",
+                 "gain_hold_freezes_offset"],
+         check=check_gaps,
+         summary="one-cycle gaps inside pixel pairs on every input while frames 2 and 3 update; LMS written "
+                 "halfway through frame 2 with other steps and GAIN_HOLD, which frame 3 takes"),
     dict(name="stalls", scene=1, height=256, frames=3, timing=SMALL_TIMING, modes=[("stalls", 1)],
          events=base(1) + [write(0, LMS, lms(3, 18))],
          points=["round_down", "gradient_ignored", "band_frees_early"],
@@ -203,20 +231,24 @@ RUNS = [
          summary="frame 0: s_prevbin_ starved for 208 lines, so both block rows are abandoned and its last rows "
                  "come after the vote done, and long last lines on s_raw_, s_coef_ and s_prev_; frame 1 is "
                  "clean; frame 2: block row 0 starts just before its ring slot is reused"),
-    dict(name="reset_pix", scene=1, frames=5, timing=SMALL_TIMING,
+    dict(name="reset_pix", scene=1, frames=7, timing=SMALL_TIMING,
          events=base(1) + [
+             write(0, LMS, lms(4, 20, gain_hold=1)),
              ("reset_pix", 2, 100 * 128, 20, 0),
-             ("reset_pix", 3, 128 * 128, 20, 0),
+             ("reset_pix", 5, 128 * 128, 20, 0),
          ],
-         points=["history_kept_on_pixel_reset", "reset_drops_are_errors", "no_error_dropping_at_open"],
+         points=["history_kept_on_pixel_reset", "reset_drops_are_errors", "no_error_dropping_at_open",
+                 "gain_hold_ignored"],
          check=check_reset_pix,
-         summary="pixel resets in frame 2 and in the blanking after frame 3, once the DMA has begun frame 4"),
+         summary="GAIN_HOLD set throughout; a pixel reset in frame 2, after which frame 5 updates with the gains "
+                 "held, and one in the blanking after frame 5, once the DMA has begun frame 6"),
     dict(name="reset_apb", scene=1, frames=5, timing=SMALL_TIMING, alternative="apb_start",
-         events=base(1) + [("reset_apb", 0, 6000, 20, 0), ("reset_apb", 4, 0, 40, 0)],
-         points=["apb_reset_ignored", "apb_reset_restages"],
+         events=base(1) + [write(0, LMS, lms(4, 20, gain_hold=1)), ("reset_apb", 0, 6000, 20, 0),
+                           ("reset_apb", 4, 0, 40, 0)],
+         points=["apb_reset_ignored", "apb_reset_restages", "gain_hold_ignored"],
          check=check_reset_apb,
-         summary="APB reset in frame 0: frames 1 and 2 make no update, frame 3 does; frame 4 starts inside a "
-                 "second APB reset"),
+         summary="GAIN_HOLD set throughout; APB reset in frame 0: frames 1 and 2 make no update, frame 3 does; "
+                 "frame 4 starts inside a second APB reset"),
     dict(name="late_start", scene=1, frames=5, timing=SMALL_TIMING, alternative="race",
          events=base(1) + [
              ("stray", COEF, 1, 0, 0),
@@ -241,7 +273,7 @@ RUNS = [
          points=["no_shift_gate"],
          check=check_shift_change,
          summary="a pan of (2, 0) in frame 2 only while one quadrant keeps moving: no update in frame 3"),
-    dict(name="registers", scene=1, frames=3, timing=SMALL_TIMING,
+    dict(name="registers", scene=1, frames=6, timing=SMALL_TIMING, fallback=(LMS, 0x8000_0000),
          events=base(1) + [
              write(0, GATES, gates(200, 40, reserved=0x4400_4000)),
              write(1, CONTROL, 1),
@@ -250,17 +282,22 @@ RUNS = [
              write(1, GATES, gates(400, 90)),
              write(1, BINNING, binning(10)),
              write(2, CONTROL, 0),
+             write(3, LMS, lms(1, 16, gain_hold=1)),
          ],
-         points=["hold_ignored", "binning_unsaturated", "tau_unsaturated"],
+         points=["hold_ignored", "binning_unsaturated", "tau_unsaturated", "gain_hold_ignored",
+                 "gain_hold_kept_on_error"],
          check=check_registers,
          summary="reserved bits in GATES; a group of writes under HOLD in frame 1 lands in frame 2: tau -32768, "
-                 "binning shift 10"),
-    dict(name="lms", scene=2, width=192, frames=5, timing=SMALL_TIMING,
-         events=base(2) + [write(0, LMS, lms(2, 18)), write(4, CONTROL, 1), write(4, GATES, gates(40, 20))],
-         points=["round_down", "no_shift_gate", "outside_not_flagged", "gates_unheld"],
+                 "binning shift 10; GAIN_HOLD from frame 3 on, and frame 5 updates with the gains held; the bench "
+                 "then flips the parity of LMS, and the frame after runs on the reset values with the hold clear"),
+    dict(name="lms", scene=2, width=192, frames=6, timing=SMALL_TIMING,
+         events=base(2) + [write(0, LMS, lms(2, 18)), write(4, CONTROL, 1), write(4, GATES, gates(40, 20)),
+                           write(4, LMS, lms(3, 17, gain_hold=1)), write(5, CONTROL, 0)],
+         points=["round_down", "no_shift_gate", "outside_not_flagged", "gates_unheld", "gain_hold_unheld",
+                 "steps_unheld", "gain_hold_ignored", "gain_hold_freezes_offset"],
          check=check_lms,
          summary="offset and gain converge under a pan of one binned pixel a frame; frame 4 runs under HOLD "
-                 "with other GATES staged"),
+                 "with other GATES, other steps and GAIN_HOLD staged, which frame 5 takes"),
     dict(name="vote", scene=3, frames=3, timing=SMALL_TIMING, events=base(3),
          points=["tie_dx_first", "tie_magnitude", "edge_all_candidates"],
          check=check_vote,
@@ -395,6 +432,8 @@ def simulate(run, faults=(), alternative=False):
     loop = BenchLoop(spec, faults, race_late=alternative and run.get("alternative") == "race",
                      reset_before_start=alternative and run.get("alternative") == "apb_start")
     records = loop.run()
+    if run.get("fallback"):
+        records[-1].fallback_lines = loop.fallback_lines(*run["fallback"])
     if not faults and not alternative:
         run["check"](records)
     return spec, records
@@ -455,6 +494,8 @@ def generate(target, runs=None, quiet=False):
         write_expected(folder, records)
         written |= {folder / name for name in ("run.txt", "expect_pix.hex", "expect_coef.hex", "expect_bin.hex",
                                                "expect_frame.hex")}
+        if run.get("fallback"):
+            written.add(folder / "expect_fallback.hex")
         if run.get("alternative"):
             _, alternative = simulate(run, alternative=True)
             write_expected(folder, alternative, suffix="_alt")
@@ -528,11 +569,13 @@ MUTANTS = ["round_down", "no_shift_gate", "history_kept_on_pixel_reset", "apb_re
            "hold_ignored", "binning_unsaturated", "tau_unsaturated", "reset_drops_are_errors",
            "no_error_dropping_at_open", "late_prevbin_error", "late_prevbin_filler", "west_vote_zero",
            "west_vote_dy_bit", "band_frees_early", "gates_unheld", "long_last_line_aligned", "apb_reset_restages",
-           "late_start_kept"]
+           "late_start_kept", "gain_hold_ignored", "gain_hold_unheld", "gain_hold_kept_on_error",
+           "gain_hold_freezes_offset", "frame_write_at_once", "steps_unheld"]
 
 
 def lines_of(records):
-    return [(r.frame_line(), tuple(r.pixel_lines), tuple(r.coefficient_lines), tuple(r.bin_lines)) for r in records]
+    return [(r.frame_line(), tuple(r.pixel_lines), tuple(r.coefficient_lines), tuple(r.bin_lines), r.fallback_lines)
+            for r in records]
 
 
 def mutants(names):

@@ -1,3 +1,4 @@
+import copy
 import zlib
 from dataclasses import dataclass, field, replace
 
@@ -75,6 +76,7 @@ class FrameRecord:
     residual_rms: float = 0.0
     parameters: object = None
     cut: bool = False
+    fallback_lines: tuple = ()
 
     def frame_line(self):
         value = self.mask << 72 | self.shift << 40 | (self.error & 0xFF) << 32 | self.keep_low
@@ -158,6 +160,7 @@ class ClosedLoop:
 
     def _index_events(self):
         self.writes = {}
+        self.frame_writes = {}
         self.short = {}
         self.long = {}
         self.early = {}
@@ -167,6 +170,8 @@ class ClosedLoop:
         for keyword, a, b, c, d in self.spec.events:
             if keyword == "write":
                 self.writes.setdefault(a, []).append((b, c))
+            elif keyword == "write_in_frame":
+                self.frame_writes.setdefault(a, []).append((b, c))
             elif keyword == "short":
                 self.short.setdefault((a, b), {})[c] = d
             elif keyword == "long":
@@ -244,6 +249,9 @@ class ClosedLoop:
                 registers[address] = data
             if f in self.tau_race and not self.race_late:
                 registers[TAU] = with_parity(self.tau_race[f] & 0xFFFF)
+            if "frame_write_at_once" in faults:
+                for address, data in self.frame_writes.get(f, []):
+                    registers[address] = data
 
             # sources present their jobs
             for stream in range(4):
@@ -269,6 +277,9 @@ class ClosedLoop:
                 parameters = replace(RESET_SET, width=parameters.width, height=parameters.height)
             if f in self.tau_race and self.race_late:
                 registers[TAU] = with_parity(self.tau_race[f] & 0xFFFF)
+            # a write made while the frame runs waits for the next start of frame
+            for address, data in self.frame_writes.get(f, []):
+                registers[address] = data
             w, h = parameters.width, parameters.height
             if (w, h) != (width, height) and f not in self.reset_pix:
                 raise ModelError(f"frame {f} runs at {w} x {h}, the sources at {width} x {height}")
@@ -371,7 +382,45 @@ class ClosedLoop:
                     skip.add((stream, f + 1))
                 first_after_reset = True
                 previous_geometry = None
+        self.block = block
+        self.registers = registers
+        self.last_frame = spec.frames - 1
         return records
+
+    # The frame after the run, whose start of frame meets an inconsistent register, runs on the reset values at
+    # 1280 x 1024. The sources go on at the run's geometry with raw pixels of zero, so each of their lines is a
+    # short line of the wider frame. Only its line 0 is compared, which we take from a stand-in one block row
+    # high: the same pixels, flags and history, and the same inside test for any shift of the search range.
+    def fallback_lines(self, register, flip):
+        spec = self.spec
+        width, height = spec.width, spec.height
+        last = self.last_frame
+        if last not in self.pixel_history:
+            raise ModelError("the frame before the fallback frame was cut")
+        registers = dict(self.registers)
+        registers[register] ^= flip
+        block = copy.deepcopy(self.block)
+        parameters, error = block.commit(registers)
+        if not error:
+            raise ModelError("the fallback frame meets no parameter error")
+        full = parameters.width
+        parameters = replace(parameters, height=64)
+        n = full * 64
+        real = np.zeros(n, dtype=bool)
+        real[:width] = True
+        raw = np.zeros(n, dtype=np.int64)
+        coefficients = np.zeros((n, 6), dtype=np.int64)
+        coefficients[:width] = self.memory[:width]
+        previous = np.zeros(n, dtype=np.int64)
+        previous[:width] = displaced(self.pixel_history[last], width, height, self.shift_history[last])[0]
+        # flag words that the run's narrower frames never wrote belong to filler pixels
+        for address in range(-(-full // 128)):
+            halves = block.flags.get(address, (None, None))
+            block.flags[address] = tuple(0 if half is None else half for half in halves)
+        result = block.process(parameters, raw, real, coefficients, real, previous, real, None, None)
+        pixel = pixel_crcs(result.pixels[:full], full)[0]
+        coefficient = coefficient_crcs(result.coefficient_words[:full], result.keep[:full], full)[0]
+        return pixel, coefficient
 
     def _record(self, f, result, carried):
         w = result.parameters.width
@@ -435,3 +484,7 @@ def write_expected(folder, records, suffix=""):
             handle.writelines(f"{value:08x}\n" for value in lines)
     with open(folder / f"expect_frame{suffix}.hex", "w") as handle:
         handle.writelines(r.frame_line() + "\n" for r in records)
+    fallback = [line for r in records for line in r.fallback_lines]
+    if fallback:
+        with open(folder / f"expect_fallback{suffix}.hex", "w") as handle:
+            handle.writelines(f"{value:08x}\n" for value in fallback)

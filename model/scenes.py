@@ -228,8 +228,8 @@ def still_scene():
     camera = Camera(rng, margin=16)
     camera.flat(8, 72, 40, 20, 4800)
     camera.stripes(96, 8, 5400, 6200)
-    camera.patch(rng, 20, 20, 40, 24, [(0, 0)] + [(-2, 0)] * 4)
-    return scene_of_truth(rng, camera.frames([(0, 0)] * 5), SCENE_TAU[1])
+    camera.patch(rng, 20, 20, 40, 24, [(0, 0)] + [(-2, 0)] * 6)
+    return scene_of_truth(rng, camera.frames([(0, 0)] * 7), SCENE_TAU[1])
 
 
 def panning_scene():
@@ -239,7 +239,7 @@ def panning_scene():
     camera = Camera(rng)
     camera.flat(80, 16, 40, 40, 5600)
     camera.flat(16, 80, 48, 32, 4400)
-    return scene_of_truth(rng, camera.frames([(0, 0)] + [(1, 0)] * 4), SCENE_TAU[2])
+    return scene_of_truth(rng, camera.frames([(0, 0)] + [(1, 0)] * 5), SCENE_TAU[2])
 
 
 def vote_scene():

@@ -5,6 +5,7 @@ import numpy as np
 
 SAD_COLUMNS = 9
 SEARCH_RANGE = (SAD_COLUMNS - 1) // 2
+VERSION = 2
 
 
 class ModelError(Exception):
@@ -36,6 +37,8 @@ RESET_VALUES = {
     BINNING: 0x0000_000C,
 }
 
+LMS_GAIN_HOLD = 0x2
+
 ERROR_RAW = 0x01
 ERROR_COEF = 0x02
 ERROR_PREV = 0x04
@@ -43,6 +46,10 @@ ERROR_PREVBIN = 0x08
 ERROR_PARAMETER = 0x10
 ERROR_OVERRUN = 0x20
 STREAM_ERROR = (ERROR_RAW, ERROR_COEF, ERROR_PREV, ERROR_PREVBIN)
+
+
+def id_value(columns=SAD_COLUMNS):
+    return 0x4E55 << 16 | VERSION << 8 | columns
 
 
 def consistent(value):
@@ -146,6 +153,7 @@ class ParameterSet:
     enable: bool
     offset_step: int
     gain_step: int
+    gain_hold: bool
     gradient_threshold: int
     motion_threshold: int
     binning_shift: int
@@ -166,6 +174,7 @@ class ParameterSet:
             enable=bool(lms & 1),
             offset_step=lms >> 4 & 0xF,
             gain_step=lms >> 8 & 0x1F,
+            gain_hold=bool(lms & LMS_GAIN_HOLD),
             gradient_threshold=gates & 0x3FFF,
             motion_threshold=gates >> 16 & 0x3FF,
             binning_shift=registers[BINNING] & 0xF,
@@ -395,7 +404,15 @@ class Block:
         if registers[CONTROL] & 1 and "hold_ignored" not in self.faults:
             if "gates_unheld" in self.faults:
                 return replace(self.in_force, gradient_threshold=registers[GATES] & 0x3FFF), False
+            if "gain_hold_unheld" in self.faults:
+                self.in_force = replace(self.in_force, gain_hold=bool(registers[LMS] & LMS_GAIN_HOLD))
+            if "steps_unheld" in self.faults:
+                self.in_force = replace(self.in_force, offset_step=registers[LMS] >> 4 & 0xF,
+                                        gain_step=registers[LMS] >> 8 & 0x1F)
             return self.in_force, False
+        if "gain_hold_kept_on_error" in self.faults and not staged_ok(registers):
+            self.in_force = replace(RESET_SET, gain_hold=bool(registers[LMS] & LMS_GAIN_HOLD))
+            return self.in_force, True
         if staged_ok(registers) or "parity_ignored" in self.faults:
             self.in_force = ParameterSet.from_registers(registers)
             if "tau_unsaturated" in self.faults:
@@ -492,8 +509,12 @@ class Block:
             g_new = sat_u16(g - ((error * difference) >> parameters.gain_step))
         else:
             o_new, g_new = update(corrected, previous, difference, o, g, parameters.offset_step, parameters.gain_step)
+        # a frame with the gain hold in force refines the offsets alone
+        gain_hold = parameters.gain_hold and "gain_hold_ignored" not in faults
         o_out = np.where(updating, o_new, o)
-        g_out = np.where(updating, g_new, g)
+        g_out = np.where(updating & (not gain_hold), g_new, g)
+        if gain_hold and "gain_hold_freezes_offset" in faults:
+            o_out = o
         keep = coefficients_real.copy()
         if "tkeep_high_filler" in faults:
             keep = np.ones(n, dtype=bool)

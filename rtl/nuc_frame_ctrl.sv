@@ -76,6 +76,7 @@ module nuc_frame_ctrl (
   output logic        pipeline_enable,
   output logic [3:0]  offset_shift,
   output logic [4:0]  gain_shift,
+  output logic        gain_hold,
   output logic [13:0] gradient_threshold,
 
   // MOTION ESTIMATOR
@@ -353,6 +354,7 @@ module nuc_frame_ctrl (
       lms_enable         <= 1'b1;
       offset_shift       <= 4'd4;
       gain_shift         <= 5'd20;
+      gain_hold          <= 1'b0;
       gradient_threshold <= 14'd256;
       motion_threshold   <= 10'd64;
       bin_shift          <= 4'd12;
@@ -363,6 +365,7 @@ module nuc_frame_ctrl (
         height             <= staged_height;
         offset_shift       <= staged_lms[7:4];
         gain_shift         <= staged_lms[12:8];
+        gain_hold          <= staged_lms[1];
         gradient_threshold <= staged_gates[13:0];
         motion_threshold   <= staged_gates[25:16];
         bin_shift          <= staged_binning[3:0];
@@ -371,6 +374,7 @@ module nuc_frame_ctrl (
         height             <= 11'd1024;
         offset_shift       <= 4'd4;
         gain_shift         <= 5'd20;
+        gain_hold          <= 1'b0;
         gradient_threshold <= 14'd256;
         motion_threshold   <= 10'd64;
         bin_shift          <= 4'd12;
@@ -765,6 +769,12 @@ module nuc_frame_ctrl (
   pixels_in_flight_bound: assert property (
     @(posedge clock) disable iff (!reset_n || !checks_armed)
     pixels_in_flight <= 4'd11);
+
+  // nuc_lms copies the set in force one pipeline clock late, so the commit
+  // must find the pipeline empty.
+  commit_with_pipeline_empty: assert property (
+    @(posedge clock) disable iff (!reset_n || !checks_armed)
+    !load_tau || pixels_in_flight == 4'd0);
 
   admission_inside_frame: assert property (
     @(posedge clock) disable iff (!reset_n || !checks_armed)

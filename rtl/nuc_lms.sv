@@ -19,6 +19,7 @@ module nuc_lms #(
 
   input  wire [3:0]            offset_shift,
   input  wire [4:0]            gain_shift,
+  input  wire                  gain_hold,
   input  wire [13:0]           gradient_threshold,
 
   output logic                 out_valid,
@@ -101,10 +102,12 @@ module nuc_lms #(
   logic [3:0]  offset_shift_local;
   logic [4:0]  gain_shift_local;
   logic [13:0] threshold_local;
+  logic        gain_hold_local;
 
   always_ff @(posedge clock) begin
     offset_shift_local <= offset_shift;
     gain_shift_local   <= gain_shift;
+    gain_hold_local    <= gain_hold;
     threshold_local    <= gradient_threshold;
   end
 
@@ -233,6 +236,7 @@ module nuc_lms #(
   logic        [18:0] gain_total;
   logic        [15:0] gain_updated;
   logic               update;
+  logic               gain_update;
 
   always_comb begin
     if (gain_fits)
@@ -257,6 +261,10 @@ module nuc_lms #(
 
   assign update = valid_9 && allow_9 && pass_9;
 
+  // The gain hold acts on the select of the gain word, so that the adder and
+  // saturation of g' keep their depth. The held gain goes out as it came in.
+  assign gain_update = update && !gain_hold_local;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       out_valid  <= 1'b0;
@@ -271,7 +279,7 @@ module nuc_lms #(
 
   always_ff @(posedge clock) begin
     out_offset <= update ? offset_updated : offset_9;
-    out_gain   <= update ? gain_updated : gain_9;
+    out_gain   <= gain_update ? gain_updated : gain_9;
   end
 
 endmodule

@@ -407,6 +407,7 @@ module transom_nuc #(
   wire        pipeline_clock;
   wire [3:0]  offset_shift;
   wire [4:0]  gain_shift;
+  wire        gain_hold;
   wire [13:0] gradient_threshold;
   wire        frame_start;
   wire [10:0] width;
@@ -489,6 +490,7 @@ module transom_nuc #(
     .pipeline_enable     (pipeline_enable),
     .offset_shift        (offset_shift),
     .gain_shift          (gain_shift),
+    .gain_hold           (gain_hold),
     .gradient_threshold  (gradient_threshold),
     .frame_start         (frame_start),
     .width               (width),
@@ -641,6 +643,7 @@ module transom_nuc #(
     .in_allow           (lms_allow),
     .offset_shift       (offset_shift),
     .gain_shift         (gain_shift),
+    .gain_hold          (gain_hold),
     .gradient_threshold (gradient_threshold),
     .out_valid          (update_valid),
     .out_tag            (update_tag),

@@ -43,6 +43,7 @@ module transom_nuc_tb;
   localparam logic [31:0] RESET_LMS = 32'h0000_1441;
   localparam logic [31:0] RESET_GATES = 32'h0040_0100;
   localparam logic [31:0] RESET_BINNING = 32'h0000_000C;
+  localparam logic [23:0] ID_PREFIX = 24'h4E55_02;
 
   localparam int EV_WRITE = 0;
   localparam int EV_SHORT = 1;
@@ -55,6 +56,7 @@ module transom_nuc_tb;
   localparam int EV_TAU_RACE = 8;
   localparam int EV_STRAY = 9;
   localparam int EV_LATE = 10;
+  localparam int EV_WRITE_IN_FRAME = 11;
 
   // PORTS
   logic clk_pix = 1'b0;
@@ -202,6 +204,7 @@ module transom_nuc_tb;
   bit concluded = 1'b0;
   bit case_broken = 1'b0;
   string test_name;
+  string cases_root;
   string case_dir;
   string scene_dir;
   string coef_dir;
@@ -249,6 +252,8 @@ module transom_nuc_tb;
   logic [79:0] expect_frame[2][MAX_FRAMES];
   bit alt_present[4];
   bit any_alt;
+  logic [31:0] expect_fallback[2];
+  bit fallback_compared[2];
 
   // PER FRAME
   int programmed_width[MAX_FRAMES];
@@ -327,6 +332,7 @@ module transom_nuc_tb;
   int apb_low_clocks;
   int apb_resets_begun;
   int apb_resets_before[MAX_EVENTS];
+  int frame_write_due;
   logic [31:0] shadow_control;
   logic [31:0] shadow_geometry;
   logic [31:0] shadow_tau;
@@ -710,7 +716,7 @@ module transom_nuc_tb;
         "coef": begin
           if (seen_coef || a < 0 || a == scene)
             case_error($sformatf("%s line %0d: coef names scene %0d", path, keyword_line[i], a));
-          coef_dir = $sformatf("tests/cases/scene_%0d", a);
+          coef_dir = $sformatf("%s/scene_%0d", cases_root, a);
           seen_coef = 1;
         end
         default: case_error($sformatf("%s line %0d: unknown keyword '%s'", path, keyword_line[i], keyword_name[i]));
@@ -737,8 +743,8 @@ module transom_nuc_tb;
         seen[keyword] = 1;
       end
       a = keyword_int(i, 0, path);
-      b = keyword == "write" ? 0 : keyword_int(i, 1, path);
-      c = keyword == "write" ? 0 : keyword_int(i, 2, path);
+      b = keyword inside {"write", "write_in_frame"} ? 0 : keyword_int(i, 1, path);
+      c = keyword inside {"write", "write_in_frame"} ? 0 : keyword_int(i, 2, path);
       d = keyword_int(i, 3, path);
       case (keyword)
         "scene": scene = a;
@@ -754,26 +760,27 @@ module transom_nuc_tb;
         "gaps": gaps_mode = a;
         "stalls": stalls_mode = a;
         "write", "short", "long", "early", "starve_prevbin", "reset_pix", "reset_apb", "back_to_back", "tau_race", "stray",
-        "late": begin
+        "late", "write_in_frame": begin
           if (event_count >= MAX_EVENTS)
             case_error("run.txt holds too many events");
           event_kind[event_count] = keyword == "write" ? EV_WRITE : keyword == "short" ? EV_SHORT : keyword == "long" ? EV_LONG
                                   : keyword == "early" ? EV_EARLY : keyword == "starve_prevbin" ? EV_STARVE
                                   : keyword == "reset_pix" ? EV_RESET_PIX : keyword == "reset_apb" ? EV_RESET_APB
                                   : keyword == "back_to_back" ? EV_BACK_TO_BACK : keyword == "tau_race" ? EV_TAU_RACE
-                                  : keyword == "stray" ? EV_STRAY : EV_LATE;
+                                  : keyword == "stray" ? EV_STRAY : keyword == "late" ? EV_LATE : EV_WRITE_IN_FRAME;
           event_a[event_count] = a;
           event_b[event_count] = b;
           event_c[event_count] = c;
           event_d[event_count] = d;
           event_data[event_count] = longint'(c);
-          if (keyword == "write") begin
+          if (keyword inside {"write", "write_in_frame"}) begin
             // the data of a write reaches 2^32 - 1, so it is kept wide
             event_b[event_count] = keyword_int(i, 1, path);
             event_data[event_count] = keyword_value[i][2];
             if (keyword_value[i][2] < 0 || keyword_value[i][2] > 64'hFFFF_FFFF || event_b[event_count] < 0
-                || event_b[event_count] > 4095 || event_b[event_count] % 4 != 0 || d != 0)
-              case_error($sformatf("run.txt line %0d: bad write", keyword_line[i]));
+                || event_b[event_count] > 4095 || event_b[event_count] % 4 != 0 || (keyword == "write" && d != 0)
+                || (keyword == "write_in_frame" && d < 1))
+              case_error($sformatf("run.txt line %0d: bad %s", keyword_line[i], keyword));
           end
           if (keyword inside {"back_to_back", "reset_pix", "reset_apb", "tau_race", "starve_prevbin"} && a < 0)
             case_error($sformatf("run.txt line %0d: frame %0d", keyword_line[i], a));
@@ -877,7 +884,7 @@ module transom_nuc_tb;
                              i, event_b[i]));
     for (int f = 0; f < case_frames; f++) begin
       for (int i = 0; i < event_count; i++)
-        if (event_kind[i] == EV_WRITE && event_a[i] == f)
+        if ((event_kind[i] == EV_WRITE && event_a[i] == f) || (event_kind[i] == EV_WRITE_IN_FRAME && event_a[i] == f - 1))
           case (12'(event_b[i]))
             ADDR_CONTROL: control = 32'(event_data[i]);
             ADDR_GEOMETRY: geometry = 32'(event_data[i]);
@@ -933,6 +940,9 @@ module transom_nuc_tb;
             case_error($sformatf("reset event %0d is out of the frame", i));
           else if (event_kind[i] == EV_RESET_APB && event_b[i] == 0 && event_c[i] < 24)
             case_error($sformatf("APB reset event %0d at a start of frame is shorter than 24 clocks", i));
+        EV_WRITE_IN_FRAME:
+          if (event_d[i] >= programmed_width[event_a[i]] * programmed_height[event_a[i]])
+            case_error($sformatf("write event %0d in frame %0d comes after its last pixel", i, event_a[i]));
         default: ;
       endcase
     end
@@ -964,12 +974,14 @@ module transom_nuc_tb;
     names = '{"pix", "coef", "bin"};
     if (!$value$plusargs("test=%s", test_name))
       case_error("no +test=NAME given");
-    case_dir = {"tests/cases/", test_name};
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
+    case_dir = {cases_root, "/", test_name};
     registers_run = test_name == "registers";
     late_run = 0;
     workload_run = test_name == "workload";
     read_run();
-    scene_dir = $sformatf("tests/cases/scene_%0d", scene);
+    scene_dir = $sformatf("%s/scene_%0d", cases_root, scene);
     read_scene();
     if (case_broken)
       return;
@@ -1039,6 +1051,14 @@ module transom_nuc_tb;
       foreach (file_values[i])
         expect_frame[1][i] = file_values[i][79:0];
     any_alt = alt_present[PIX] || alt_present[COEF_OUT] || alt_present[BIN] || alt_present[FRAME];
+    if (registers_run) begin
+      count = read_hex({case_dir, "/expect_fallback.hex"}, 8, 1);
+      if (count != 2)
+        case_error($sformatf("expect_fallback.hex holds %0d lines, not line 0 of m_pix_ and of m_coef_", count));
+      foreach (file_values[i])
+        if (i < 2)
+          expect_fallback[i] = file_values[i][31:0];
+    end
     if (case_broken)
       return;
     plan_frames();
@@ -1452,6 +1472,13 @@ module transom_nuc_tb;
     string names[3];
     int index;
     names = '{"m_pix_", "m_coef_", "m_bin_"};
+    if (k < MAX_FRAMES && frame_extra[k] && !frame_cut[k] && registers_run && y == 0 && m != BIN) begin
+      fallback_compared[m] = 1;
+      lines_compared[m]++;
+      compare_result(m, crc, expect_fallback[m], expect_fallback[m],
+                     $sformatf("%s line 0 CRC of the frame on reset values (line %0d of expect_fallback.hex)", names[m], m + 1));
+      return;
+    end
     if (k >= case_frames || frame_cut[k] || frame_extra[k] || !expect_frame[0][k][72 + m])
       return;
     index = line_base[m][k] + y;
@@ -1651,6 +1678,16 @@ module transom_nuc_tb;
     end
   endfunction
 
+  function automatic void check_frame_writes();
+    for (int i = 0; i < event_count && frame_write_due < 0; i++)
+      if (event_kind[i] == EV_WRITE_IN_FRAME && !event_done[i] && source_active[RAW] && !source_discard[RAW]
+          && source_job[RAW] == event_a[i] && source_sent[RAW] >= event_d[i]) begin
+        event_done[i] = 1;
+        event_cycle[i] = cycle_count;
+        frame_write_due = i;
+      end
+  endfunction
+
   function automatic bit outputs_quiet();
     return m_pix_tvalid === 1'b0 && m_coef_tvalid === 1'b0 && m_bin_tvalid === 1'b0 && s_raw_tready === 1'b0
            && s_coef_tready === 1'b0 && s_prev_tready === 1'b0 && s_prevbin_tready === 1'b0;
@@ -1662,6 +1699,7 @@ module transom_nuc_tb;
     bit previous_low = reset_low_last;
     cycle_count++;
     check_reset_events();
+    check_frame_writes();
     if (pix_reset_due > 0 && rst_pix_n) begin
       rst_pix_n = 1'b0;
       pix_reset_left = pix_reset_due;
@@ -1814,7 +1852,7 @@ module transom_nuc_tb;
 
     // reset values
     read_register(ADDR_ID, value);
-    if (value[31:8] !== 24'h4E5501 || !(value[7:0] inside {8'd7, 8'd9, 8'd11}))
+    if (value[31:8] !== ID_PREFIX || !(value[7:0] inside {8'd7, 8'd9, 8'd11}))
       check_failed($sformatf("ID reads %08h", value));
     else
       $display("ID %08h, SAD_COLUMNS %0d", value, value[7:0]);
@@ -1982,6 +2020,7 @@ module transom_nuc_tb;
       check_failed($sformatf("access in the first cycle after rst_pix_n rose: %0d wait states, pslverr %b", waits, slverr));
     if (value !== 32'h0)
       check_failed($sformatf("FRAME_COUNT reads %08h in the first cycle after a pixel reset, expected the reset value", value));
+    expect_register(ADDR_LMS, shadow_lms, "LMS, GAIN_HOLD included, kept through a pixel reset");
     apb_cycles(40);
     expect_register(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a pixel reset");
   endtask
@@ -2008,21 +2047,24 @@ module transom_nuc_tb;
     apb_cycles(cycles - 1);
     rst_apb_n = 1'b1;
     if (apb_resets_begun % 2 == 1) begin
-      apb_transfer(1'b0, ADDR_GEOMETRY, 32'h0, value, slverr, waits);
+      apb_transfer(1'b0, ADDR_LMS, 32'h0, value, slverr, waits);
       if (waits != 2)
         check_failed($sformatf("an access in the first cycle after rst_apb_n rose took %0d wait states, not the 2 of a pready low for three cycles",
                                waits));
-      if (slverr || value !== RESET_GEOMETRY)
-        check_failed($sformatf("GEOMETRY reads %08h (pslverr %b) after an APB reset, expected the reset value", value, slverr));
+      if (slverr || value !== RESET_LMS)
+        check_failed($sformatf("LMS reads %08h (pslverr %b) in the first cycle after an APB reset, expected the reset value with GAIN_HOLD clear",
+                               value, slverr));
+      expect_register(ADDR_GEOMETRY, RESET_GEOMETRY, "GEOMETRY after an APB reset");
     end else begin
       // The synchronizer releases the registers at the second rising edge of clk_apb after the reset rises, so a
       // write set up at the falling edge after it is the first access they can take, and it takes no wait state.
       apb_cycles(2);
-      apb_transfer(1'b1, ADDR_GEOMETRY, shadow_geometry, value, slverr, waits);
+      apb_transfer(1'b1, ADDR_LMS, shadow_lms, value, slverr, waits);
       if (waits != 0 || slverr)
         check_failed($sformatf("a write in the first cycle after the synchronized release of rst_apb_n: %0d wait states, pslverr %b",
                                waits, slverr));
-      expect_register(ADDR_GEOMETRY, shadow_geometry, "GEOMETRY written in the first cycle after the synchronized release");
+      expect_register(ADDR_LMS, shadow_lms, "LMS written in the first cycle after the synchronized release");
+      expect_register(ADDR_GEOMETRY, RESET_GEOMETRY, "GEOMETRY after an APB reset");
     end
     expect_register(ADDR_TAU, 32'h0, "TAU after an APB reset");
     expect_register(ADDR_ERROR, 32'h0, "ERROR after an APB reset");
@@ -2035,6 +2077,20 @@ module transom_nuc_tb;
     write_register(ADDR_BINNING, shadow_binning);
     write_register(ADDR_CONTROL, shadow_control);
     write_register(ADDR_IRQ_ENABLE, shadow_irq_enable);
+  endtask
+
+  // A write made while a frame runs must wait for the next start of frame. It completes long before the frame's
+  // last raw beat, and the settling time of the write holds that start back.
+  task automatic frame_write(input int i);
+    int frame = event_a[i];
+    frame_write_due = -1;
+    write_shadow(12'(event_b[i]), 32'(event_data[i]));
+    if (!source_active[RAW] || source_discard[RAW] || source_job[RAW] != frame
+        || source_sent[RAW] >= programmed_width[frame] * programmed_height[frame])
+      check_failed($sformatf("the write of %03h in frame %0d completed after the frame's last raw beat", event_b[i], frame));
+    else
+      $display("%08h written to %03h at %0.1f ns, %0d raw beats into frame %0d", 32'(event_data[i]), event_b[i], $realtime,
+               source_sent[RAW], frame);
   endtask
 
   task automatic setup_frame(input int frame);
@@ -2071,7 +2127,7 @@ module transom_nuc_tb;
   // The host's process is long and compiled plainly, so it sleeps until a clk_apb edge finds work for it rather
   // than waking on every cycle.
   function automatic bit host_has_work();
-    return concluded || pix_release_request || apb_reset_due > 0 || irq === 1'b1 || case_complete()
+    return concluded || pix_release_request || apb_reset_due > 0 || frame_write_due >= 0 || irq === 1'b1 || case_complete()
            || (setup_next < case_frames && (!frame_needs_host[setup_next] || vote_frame >= setup_next));
   endfunction
 
@@ -2082,10 +2138,12 @@ module transom_nuc_tb;
       -> host_wake;
     end
 
-  // The register run ends with a frame on an inconsistent LMS, which runs on reset values at 1280 x 1024. We check
-  // its first lines and then cut it short with a pixel reset.
+  // The register run ends with a frame on an inconsistent LMS, which runs on reset values at 1280 x 1024. We compare
+  // line 0 of m_pix_ and m_coef_ with expect_fallback.hex, where updating pixels move their gains although the
+  // register holds GAIN_HOLD, and then cut the frame short with a pixel reset.
   task automatic parity_frame();
     logic [31:0] value;
+    logic [31:0] consistent_lms = shadow_lms;
     int frame = case_frames;
     int polls;
     frames_total = case_frames + 1;
@@ -2096,7 +2154,8 @@ module transom_nuc_tb;
     force_height[frame] = 1024;
     frame_needs_host[frame] = 1;
     write_shadow(ADDR_IRQ_ENABLE, 32'h3);
-    write_register(ADDR_LMS, shadow_lms ^ 32'h8000_0000);
+    write_shadow(ADDR_LMS, consistent_lms ^ 32'h8000_0000);
+    $display("LMS %08h of the wrong parity, GAIN_HOLD %b", shadow_lms, shadow_lms[1]);
     host_ready[frame] = 1;
     value = 0;
     for (polls = 0; polls < 2000 && value[4] !== 1'b1; polls++) begin
@@ -2121,10 +2180,14 @@ module transom_nuc_tb;
     read_register(ADDR_ERROR, value);
     if (value[4] !== 1'b0)
       check_failed("ERROR[4] not cleared by W1C");
-    for (polls = 0; polls < 100000 && sink_position[PIX] < 1300 && sink_frame[PIX] == frame && !concluded; polls++)
+    for (polls = 0; polls < 100000 && (sink_position[PIX] < 1300 || sink_position[COEF_OUT] < 1300)
+         && sink_frame[PIX] == frame && sink_frame[COEF_OUT] == frame && !concluded; polls++)
       apb_cycles(1);
-    if (sink_position[PIX] < 1300 || sink_frame[PIX] != frame)
-      check_failed("the frame on reset values sent less than one 1280-pixel line");
+    if (sink_position[PIX] < 1300 || sink_position[COEF_OUT] < 1300 || sink_frame[PIX] != frame
+        || sink_frame[COEF_OUT] != frame)
+      check_failed("the frame on reset values sent less than one 1280-pixel line on m_pix_ or m_coef_");
+    if (!fallback_compared[PIX] || !fallback_compared[COEF_OUT])
+      check_failed("line 0 of the frame on reset values was not compared");
     read_register(ADDR_STATUS, value);
     if (value[0] !== 1'b1)
       check_failed($sformatf("STATUS reads %08h during a frame", value));
@@ -2132,7 +2195,7 @@ module transom_nuc_tb;
     while (!pix_release_request && !concluded)
       apb_cycles(1);
     release_pixel_reset();
-    write_register(ADDR_LMS, shadow_lms);
+    write_shadow(ADDR_LMS, consistent_lms);
     write_shadow(ADDR_IRQ_ENABLE, 32'h1);
     write_register(ADDR_IRQ_STATUS, 32'h3, 1'b0);
     $display("parameter error frame checked at %0.1f ns", $realtime);
@@ -2231,6 +2294,8 @@ module transom_nuc_tb;
     apb_reset_due = 0;
     apb_low_clocks = 0;
     apb_resets_begun = 0;
+    frame_write_due = -1;
+    fallback_compared = '{0, 0};
     shadow_control = 0;
     shadow_geometry = with_parity({5'b0, 11'(geometry_height), 5'b0, 11'(geometry_width)});
     shadow_tau = 0;
@@ -2257,8 +2322,8 @@ module transom_nuc_tb;
     if (waits != 2)
       check_failed($sformatf("the access in the first cycle after rst_apb_n rose took %0d wait states, not the 2 of a pready low for three cycles",
                              waits));
-    if (slverr || value[31:16] !== 16'h4E55)
-      check_failed($sformatf("ID reads %08h (pslverr %b) after reset", value, slverr));
+    if (slverr || value[31:8] !== ID_PREFIX || !(value[7:0] inside {8'd7, 8'd9, 8'd11}))
+      check_failed($sformatf("ID reads %08h (pslverr %b) after reset, expected %06h_nn", value, slverr, ID_PREFIX));
     if (registers_run)
       check_register_map();
 
@@ -2271,6 +2336,8 @@ module transom_nuc_tb;
         release_pixel_reset();
       else if (apb_reset_due > 0)
         apb_reset(apb_reset_due);
+      else if (frame_write_due >= 0)
+        frame_write(frame_write_due);
       else if (irq === 1'b1)
         service_vote();
       else if (setup_next < case_frames && !frame_needs_host[setup_next])

@@ -6,7 +6,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import harness  # noqa: E402
 
-MODULES = ["test_arithmetic", "test_matching", "test_parameters", "test_framing", "test_cases"]
+MODULES = ["test_arithmetic", "test_matching", "test_parameters", "test_framing", "test_cases", "test_gain_hold"]
 
 failed = 0
 for name in MODULES:

@@ -107,7 +107,7 @@ def test_scene_files_hold_tiles():
         assert (folder / "scene_2" / "scene.txt").read_text() == "tile 128 128 0 0\ncoef 0 0 0 0\n"
         assert not (folder / "scene_2" / "coef.hex").exists()
         assert len((folder / "scene_0" / "coef.hex").read_text().splitlines()) == 128 * 128
-        assert len((folder / "scene_2" / "raw.hex").read_text().splitlines()) == 5 * 128 * 128
+        assert len((folder / "scene_2" / "raw.hex").read_text().splitlines()) == 6 * 128 * 128
 
 
 def test_tau_values_take_every_booth_code():
