@@ -133,6 +133,9 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 # edges after the toggle enters its synchronizer, so the bound leaves the word
 # more than a destination period to settle. Clock groups are not used, so any
 # other path between the two clocks stays timed and shows up.
+# After a restart the first request toggle is launched a source period after
+# the fall of the peer-down flag, and the bound keeps the two in that order at
+# the far synchronizer, with at least 6.36 ns between them.
 
 # Toggles and alive flags into the pixel-domain synchronizer
 set apb_flags [get_cells {

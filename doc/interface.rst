@@ -187,7 +187,7 @@ Parameter registers carry a parity bit in bit 31. A register is consistent when 
      - ``ID``
      - RO
      - 0x4E55_02\ *nn*
-     - [31:16] 0x4E55, [15:8] version 2 (1 in release 1.4), [7:0] ``SAD_COLUMNS``
+     - [31:16] 0x4E55, [15:8] version 3 (2 in release 1.5, 1 in release 1.4), [7:0] ``SAD_COLUMNS``
    * - 0x004
      - ``CONTROL``
      - RW

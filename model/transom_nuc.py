@@ -5,7 +5,7 @@ import numpy as np
 
 SAD_COLUMNS = 9
 SEARCH_RANGE = (SAD_COLUMNS - 1) // 2
-VERSION = 2
+VERSION = 3
 
 
 class ModelError(Exception):

@@ -49,7 +49,7 @@ module nuc_apb_regs #(
     localparam logic [9:0] GATES_INDEX       = 10'd11;
     localparam logic [9:0] BINNING_INDEX     = 10'd12;
 
-    localparam logic [31:0] ID_VALUE       = {16'h4E55, 8'h02, 8'(SAD_COLUMNS)};
+    localparam logic [31:0] ID_VALUE       = {16'h4E55, 8'h03, 8'(SAD_COLUMNS)};
     localparam logic [31:0] GEOMETRY_RESET = 32'h8400_0500;
     localparam logic [31:0] TAU_RESET      = 32'h0000_0000;
     localparam logic [31:0] LMS_RESET      = 32'h0000_1441;

@@ -88,8 +88,11 @@ module nuc_param_cdc (
         .data_out ({pixel_alive_sync, pixel_peer_down_sync, param_ack_sync, status_request_sync})
     );
 
+    // The first copy after a restart waits a cycle behind the fall of
+    // apb_peer_down_q. The two flags pass separate synchronizer bits, and a
+    // toggle seen before the fall would be acknowledged without being taken.
     wire apb_up      = apb_alive_q & pixel_alive_sync & ~pixel_peer_down_sync;
-    wire param_send  = apb_up & (param_ack_sync == param_request_q);
+    wire param_send  = apb_up & ~apb_peer_down_q & (param_ack_sync == param_request_q);
     wire status_take = apb_up & (status_request_sync != status_ack_q);
 
     always_ff @(posedge apb_clock or negedge apb_reset_n) begin
@@ -171,7 +174,8 @@ module nuc_param_cdc (
 
     wire pixel_up    = pixel_alive_q & apb_alive_sync & ~apb_peer_down_sync;
     wire param_take  = pixel_up & (param_request_sync != param_ack_q);
-    wire status_send = pixel_up & (status_ack_sync == status_request_q);
+    // Held back a cycle behind the fall of pixel_peer_down_q, as param_send
+    wire status_send = pixel_up & ~pixel_peer_down_q & (status_ack_sync == status_request_q);
 
     wire [191:0] staged_all = {staged_control, staged_geometry, staged_tau,
                                staged_lms, staged_gates, staged_binning};

@@ -43,7 +43,7 @@ module transom_nuc_tb;
   localparam logic [31:0] RESET_LMS = 32'h0000_1441;
   localparam logic [31:0] RESET_GATES = 32'h0040_0100;
   localparam logic [31:0] RESET_BINNING = 32'h0000_000C;
-  localparam logic [23:0] ID_PREFIX = 24'h4E55_02;
+  localparam logic [23:0] ID_PREFIX = 24'h4E55_03;
 
   localparam int EV_WRITE = 0;
   localparam int EV_SHORT = 1;

@@ -94,9 +94,9 @@ def test_field_and_reset_value():
     assert held.gain_hold and replace(held, gain_hold=False) == ParameterSet.from_registers(registers())
 
 
-def test_id_reads_version_2():
-    assert id_value() == 0x4E55_0209
-    assert id_value(11) >> 8 == 0x4E55_02
+def test_id_reads_version_3():
+    assert id_value() == 0x4E55_0309
+    assert id_value(11) >> 8 == 0x4E55_03
 
 
 # COMMIT

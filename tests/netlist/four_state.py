@@ -15,7 +15,7 @@ CONTROL = ["s_raw_tready", "s_coef_tready", "s_prev_tready", "s_prevbin_tready",
            "apb_pready", "apb_pslverr", "irq"]
 DATA = ["m_pix_tdata", "m_coef_tdata", "m_bin_tdata"]
 READS = ["ID", "STATUS", "ID", "STATUS", "STATUS"]
-ID_UPPER = 0x4E5502
+ID_UPPER = 0x4E5503
 
 parser = argparse.ArgumentParser()
 parser.add_argument("netlist", nargs="?", default=str(netlist.DEFAULT_NETLIST))
