@@ -175,6 +175,8 @@ test:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff_bench || status=1; \
 	python3 model/cases.py --check || status=1; \
 	python3 tests/model/run.py || status=1; \
+	python3 tests/crossing/run.py || status=1; \
+	python3 tests/crossing/run.py --expect-fail || status=1; \
 	$(MAKE) grade && \
 	python3 flow/check_grade.py && \
 	python3 flow/check_grade.py --expect-fail tests/cases/sdc/no_grade.sdc && \

@@ -287,7 +287,7 @@ Parameters and crossing
 
 The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A write that completes just after a copy was taken waits for that handshake to finish and for the next one, up to 8 ``clk_pix`` and 4 ``clk_apb`` cycles (179 ns), since each two-flop synchronizer may take a third cycle to see its toggle. That gives the 0.5 us of the interface note with 321 ns to spare. A pixel event reaches the APB registers within 3 ``clk_pix`` and 6 ``clk_apb`` cycles (157 ns). A pixel-domain reset returns the staged set to the reset values until the first copy after it. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
 
-While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. Each side raises its alive flag and lowers its peer-down flag to restart, and these pass separate synchronizer bits, so the far side may see them a cycle apart. The first copy in each direction therefore waits one cycle of its own clock behind the fall of its peer-down flag, and a toggle never reaches the far side before the flag that lets it be taken. The crossing paths are bounded to 6 ns, which leaves at least 6.36 ns between the two at the far synchronizer. Events that come while the APB domain is in reset are gathered and go out with that first status copy. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
+While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. Each side raises its alive flag and lowers its peer-down flag to restart, and these pass separate synchronizer bits, so the far side may see them a cycle apart. The first copy in each direction therefore waits one cycle of its own clock behind the fall of its peer-down flag, and a toggle never reaches the far side before the flag that lets it be taken. The crossing paths are bounded to 6 ns, which leaves at least 6.36 ns between the two at the far synchronizer. The pixel side sees an APB reset only through its synchronizer, so it may send a status copy after ``rst_apb_n`` has fallen, which the APB side then drops. A status copy that is still unacknowledged when the pixel side sees the APB side down therefore returns its events to the sticky registers. They go out with the first status copy after the restart, together with the events that came during the reset. A copy that the APB side took just before its reset is then reported twice, which touches only events of the last 0.3 us before the reset. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
 
 The frame history is two bits, clean(n - 1) and clean(n), shifted at each vote done. A frame is clean when no framing error, parameter error or overrun was seen between the vote done before it and its own. A reset of the pixel domain clears the history, and a reset of the APB domain clears it and marks the frame in progress unclean.
 
@@ -556,12 +556,12 @@ Every macro edge carries signal pins and the macros block met1 to met4, so every
 Gain hold
 ---------
 
-Release 1.5 adds ``GAIN_HOLD`` (``LMS[1]``, see the interface note) as a functional ECO on the routed database of release 1.4. The RTL, tests, constraints and scripts of release 1.4 stay as they are, so that make still rebuilds its database. The change to the RTL, the model and the testbench is a patch under ``eco/`` that make applies to a copy, and the ECO is a script on the routed database.
+``GAIN_HOLD`` (``LMS[1]``, see the interface note) holds the gain terms while the offsets go on refining. Release 1.5 added it as an ECO on the routed database of release 1.4, and from release 1.6 on it is part of the RTL and laid out with the rest of the block.
 
 Where the hold acts
 ~~~~~~~~~~~~~~~~~~~
 
-* The commit takes ``staged_lms[1]`` into a new register ``gain_hold`` in ``nuc_frame_ctrl``, beside ``gain_shift``. It loads on the same enable (a raw start of frame without ``HOLD``) and falls back to the same reset value (0) on a parameter error. Staging, ``HOLD``, the parity rule and both resets therefore act on it exactly as on the step shifts.
+* The commit takes ``staged_lms[1]`` into the register ``gain_hold`` in ``nuc_frame_ctrl``, beside ``gain_shift``. It loads on the same enable (a raw start of frame without ``HOLD``) and falls back to the same reset value (0) on a parameter error. Staging, ``HOLD``, the parity rule and both resets therefore act on it exactly as on the step shifts.
 * ``nuc_lms`` keeps a copy, ``gain_hold_local``, beside ``gain_shift_local`` on the pipeline clock. The commit comes with no pixel in flight, since a start of frame waits for the previous frame's vote done, so the copy is settled before the frame's first pixel reaches cycle 9. The pipeline clock runs while the reset is held, so the copy also takes the reset value.
 * In cycle 9 the copy joins the select of the gain word. ``out_gain`` takes g' when the pixel updates and the hold is clear, and g otherwise. The offset word keeps its select.
 
@@ -570,10 +570,7 @@ The write-back flops, ``tkeep``, the tags and the latency do not change, and nei
 Why on the select
 ~~~~~~~~~~~~~~~~~
 
-The coefficient loop is the block's critical path. Its worst path at ss lies in ``nuc_drift`` (``a1_pair`` to ``difference_4``, +0.196 ns in r25), and ``out_gain`` is reached through the gain adder and its saturation. The select instead comes from three flops (``valid_9``, ``allow_9``, ``pass_9``) through a nand3 and an inverter to the 16 bit cones. The hold replaces that inverter by a nor2 with ``gain_hold_local``, the same depth, and adds no gate to the adder path. Forcing the gain step to zero in cycle 8 instead would put a gate into the shifter path of E and change 18 registers.
-
-What it adds
-~~~~~~~~~~~~
+The coefficient loop is the block's critical path. Its worst path at ss lies in ``nuc_drift`` (``a1_pair`` to ``difference_4``, +0.196 ns in r25), and ``out_gain`` is reached through the gain adder and its saturation. The select instead comes from three flops (``valid_9``, ``allow_9``, ``pass_9``) through two gates to the 16 bit cones, so the hold adds one input there and no gate to the adder path. Forcing the gain step to zero in cycle 8 instead would put a gate into the shifter path of E and change 18 registers.
 
 .. list-table::
    :header-rows: 1
@@ -582,51 +579,18 @@ What it adds
      - Unit
      - Clock
      - Reset
-     - Scan
    * - ``gain_hold``
      - ``nuc_frame_ctrl``
-     - ``clk_pix``, on the free leaf of ``gain_shift[0]``
+     - ``clk_pix``
      - ``rst_pix_n``, to 0
-     - ahead of ``gain_shift[0]`` in its chain
    * - ``gain_hold_local``
      - ``nuc_lms``
-     - pipeline gate copy of ``pass_9``
+     - pipeline clock of cycle 9
      - none, loaded while the reset is held
-     - ahead of ``pass_9`` in its chain
 
-There is no new clock gate and no new clock domain. Both registers are scan flops on ``clk_pix`` and each lengthens a ``clk_pix`` chain by one flop, which keeps the seven chains within 10% of each other. ``ID[15:8]`` changes from 1 to 2 in the read data register of ``nuc_apb_regs``: bit 8 loses the term of an ``ID`` read and bit 9 gains it.
+There is no new clock gate and no new clock domain. Both registers are scan flops on ``clk_pix`` chains.
 
-The ECO
-~~~~~~~
-
-``eco/gain_hold.tcl`` works on release 1.4's final database and finds every object by query, from the difference between the two RTLs and their netlists. Synthesis of the patched RTL adds two registers (``gain_hold`` and ``gain_hold_local``) and changes the next state of 18 (``out_gain[15:0]`` and ``apb_prdata[9:8]``). The script makes four edits.
-
-* It adds ``gain_hold`` beside ``gain_shift[0]``, on that register's clock leaf, reset and scan enable, ahead of it in its chain. The data cone is a copy of the three cells that only ``gain_shift[0]`` uses, with ``staged_lms[1]`` in place of ``staged_lms[8]``.
-* It adds ``gain_hold_local`` beside ``pass_9`` in the same way, on that register's pipeline gate copy.
-* It finds the nand3 of ``valid_9``, ``allow_9`` and ``pass_9``, adds a nor2 and an or2 of its output and ``gain_hold_local``, and moves to them the loads of the select, in either polarity, whose every path leads to ``out_gain``. A load that also leads elsewhere stops the script.
-* It finds the register bank's load enable and its two nor4 of address bits, and adds the ``ID`` term (an and4bb and an and2) with an and2b in front of ``apb_prdata[8]`` and an or2 in front of ``apb_prdata[9]``.
-
-Each new gate takes the nearest buffered copy of each input, so that no new load lands at the far end of a long net. Repair then works on the touched nets alone, with every other net held and every old cell that drives a touched net held, and stops if a cell of release 1.4 changes size. Only the new cells are legalized, every old cell locked. A legal site can still lie under li1 and met1 wires of untouched nets, where a filler stood, and the router then moves those wires to reach the new pins. Each new cell whose footprint, widened by 0.2 um, meets such a wire therefore moves to the nearest run of free sites that meets none, with a free site on either side, within 40 um of its legal site. Only the touched nets lose their wires. The routing sessions (``eco/gain_hold_route.tcl``) run each in an OpenROAD session of its own, as in release 1.4's round, and hold as special nets every net that keeps its wire, the trunk nets with their rule's spacing, so that the router cannot rip up a neighbour. A net with li1 or met1 within 0.2 um of a pin of a cell that the sessions place themselves, an antenna diode or a hold buffer, is routed again instead. A held net keeps its min-area patches as special boxes too. They are no path shapes of its wire, and in r27 the router, which saw the held net without them, laid a new met3 pad 0.135 um from one. After each session a second OpenROAD session reads the written database and checks the area of every net that was routed, with the router's own checker and every net an ordinary wire again. Violations between new and held wires clear the held nets that they name, and a new session starts. With the patches held it found none in r28. Fill, extraction and GDS follow.
-
-The expected size follows from the netlist difference.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Derivation
-     - Ceiling
-   * - cells added
-     - 11 for the change (2 registers, 3 in the commit cone, 2 on the select, 4 for ``ID``), up to three repair buffers on each of the three nets that the change makes long (``staged_lms[1]`` to the commit cone, 360 um, ``gain_hold`` to its copy, 460 um, and the select to 16 bit cones), and up to two antenna diodes
-     - 22
-   * - cells removed, resized, moved
-     - none of release 1.4's cells
-     - 0
-   * - nets rerouted
-     - 11 new nets and 23 that gain or lose a pin (two clock leaves, two scan enables, the reset, two chain links, ``staged_lms[1]``, five shared inputs of the commit cone, three select nets, five inputs of the ``ID`` term and the two old data nets of ``apb_prdata``), one per repair buffer, and up to ten held nets in the way of new pins
-     - 53
-
-In r26 the ECO added 17 cells (11 for the change and 6 repair buffers on the three long nets) and an antenna diode, and rerouted 85 nets, the 40 that the edits and repair touched and 45 neighbours that the router moved. In r27, with new cells on clear sites and every untouched net held, it added the same 17 cells and a diode, removed, resized and moved none, and rerouted 41 nets, the 40 touched ones and ``net13841``, which the check after routing cleared for a spacing error beside a patch that was not held. Sixteen of the 17 cells moved from their legal sites to clear ones, 0.46 to 39.5 um. In the release run r28, with the patches held, it added and moved the same cells and rerouted the 40 touched nets alone, 13 under the ceiling.
+The ECO scripts and patches of release 1.5 stay under ``eco/``, outside the build and the tests. They run at commit 0ff5c03, and the run records r26 to r28 describe them.
 
 Sizes and margins
 -----------------

@@ -231,6 +231,55 @@ The requirements ask for each reset alone in mid-traffic, and for an access in t
 
 The four-state run after reset is made on the routed netlist only, by ``tests/netlist/four_state.py`` under Netlist simulations below. There is no four-state run of the RTL. The testbench runs in Verilator, which has two states, so its checks for unknown control outputs cannot fire there. The sign-off command's gate simulation runs the testbench on the netlists from random starts and from all ones, which shows a missing reset that changes behaviour but not an unknown value.
 
+Crossing with wire delays
+-------------------------
+
+Every bench above runs the crossing with zero delays, where the flags that one edge launches into separate synchronizer bits always arrive together. ``tests/crossing/`` checks the restart of the crossing with those arrivals apart. Its bench, ``crossing_tb``, wires ``nuc_param_cdc``, ``nuc_apb_regs`` and both reset synchronizers as the top level does and runs in Icarus Verilog. It replaces ``nuc_sync`` by a model with the same two flops and a transport delay in front of each input bit, longer on the peer-down flag and on the alive flag by set amounts, so that no edge is swallowed.
+
+Each sweep steps ``clk_apb`` against ``clk_pix`` through 400 phases of 0.05 ns, and the APB reset falls 0 to 12 ``clk_pix`` edges later in each phase, so that it meets the status copies at every point of their round trip. Every phase makes two cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - What the bench asserts
+     - Runs
+   * - ``rst_apb_n`` alone for 1 us while status copies flow, with a framing error and a vote done during it
+     - ``ERROR[0]``, ``IRQ_STATUS[1]`` and ``IRQ_STATUS[0]`` read set within 0.5 us of ``rst_apb_n`` rising, ``ERROR`` and ``IRQ_STATUS`` clear during the reset, no unknown read
+     - events on edges 24 and 40 of the reset, and both on edge 1
+   * - ``rst_pix_n`` alone for 200 ns
+     - exactly one toggle of ``param_request_q`` between the release and ``staged_valid`` rising, so the first parameter copy after the restart is the one taken
+     - every phase
+   
+The delays run as four sets, in ns of wire delay, extra delay of the peer-down flag and extra delay of the alive flag: 1.5, 0.3 and 0, then 1.5, 0.5 and 0, then 2.0, 0.5 and 0, and 0.5, 5.0 and 5.0. All lie inside the 6 ns bound of the constraints. ``python3 tests/crossing/run.py`` runs the eight sweeps in about 3 s and passes only with nothing lost anywhere. With ``--expect-fail`` it runs them on two broken copies of the crossing and passes only if each loses what the rule keeps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing source
+     - Status lost, phases of 3,200
+     - Parameter copy dropped, phases of 3,200
+   * - release 1.5 (commit 0ff5c03)
+     - 343
+     - 366
+   * - first copy held back only
+     - 87, all with the events on edge 1
+     - 0
+   * - ``rtl/nuc_param_cdc.sv``
+     - 0
+     - 0
+   * - copy without the two guards (``--expect-fail``)
+     - 306
+     - 366
+   * - copy without the return of unacknowledged events (``--expect-fail``)
+     - 87
+     - 0
+
+The events read back at most 310 ns after ``rst_apb_n`` rises, against the 0.5 us of the interface note. The bench reads ``ERROR`` and ``IRQ_STATUS`` in turn, so this figure can be up to 80 ns late.
+
+The delay model has no metastability. A flop samples an edge that arrived before it and misses one that arrived after, so a late resolution of a first stage is not modelled. The delays are the same in both synchronizers, the held words carry no delay, and only framing errors are raised, since the other error bits take the same path.
+
 Mutants that the ports cannot show
 ----------------------------------
 

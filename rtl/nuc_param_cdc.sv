@@ -155,6 +155,7 @@ module nuc_param_cdc (
     // PIXEL DOMAIN
 
     logic       apb_lost_q;
+    logic       status_pending_q;
     logic [5:0] sticky_events_q;
     logic       sticky_vote_q;
 
@@ -176,6 +177,11 @@ module nuc_param_cdc (
     wire param_take  = pixel_up & (param_request_sync != param_ack_q);
     // Held back a cycle behind the fall of pixel_peer_down_q, as param_send
     wire status_send = pixel_up & ~pixel_peer_down_q & (status_ack_sync == status_request_q);
+
+    // A copy still unacknowledged when the APB side goes down may have been
+    // dropped there, so its events go back into the sticky registers. A copy
+    // taken just before the APB reset is then reported again after it.
+    wire status_return = ~pixel_up & status_pending_q;
 
     wire [191:0] staged_all = {staged_control, staged_geometry, staged_tau,
                                staged_lms, staged_gates, staged_binning};
@@ -230,13 +236,22 @@ module nuc_param_cdc (
     always_ff @(posedge pixel_clock or negedge pixel_reset_n) begin
         if (!pixel_reset_n) begin
             status_request_q <= 1'b0;
+            status_pending_q <= 1'b0;
             sticky_events_q  <= '0;
             sticky_vote_q    <= 1'b0;
         end else begin
             if (status_send) begin
+                status_pending_q <= 1'b1;
+            end else if (~pixel_up | (status_ack_sync == status_request_q)) begin
+                status_pending_q <= 1'b0;
+            end
+            if (status_send) begin
                 status_request_q <= ~status_request_q;
                 sticky_events_q  <= pixel_error_events;
                 sticky_vote_q    <= pixel_vote_done;
+            end else if (status_return) begin
+                sticky_events_q <= sticky_events_q | status_hold_events_q | pixel_error_events;
+                sticky_vote_q   <= sticky_vote_q | status_hold_vote_q | pixel_vote_done;
             end else begin
                 sticky_events_q <= sticky_events_q | pixel_error_events;
                 sticky_vote_q   <= sticky_vote_q | pixel_vote_done;
