@@ -303,11 +303,13 @@ The survivors below change nothing that a zero-delay simulation can see at the p
      - The band masks are constant ones, so the flop holds one from the first clock.
    * - ``s_coef_`` tracker filler ignored in the start of a frame
      - A follower starts a frame only once its frame has opened, and a frame opens only with no filler left to consume (the RTL assertion ``opened_between_frames``), so the term is always one where it is read.
+   * - ``~pixel_peer_down_q`` stuck at one in ``status_send``
+     - With zero delays the peer-down flag and the status request toggle always reach the APB side's synchronizer together, so the first status copy after an APB reset is always taken. The crossing bench with wire delays catches it (``tests/crossing/``, above), where status is lost in 306 of 3,200 phases.
 
-Gain hold (release 1.5)
------------------------
+Gain hold
+---------
 
-Release 1.5's bench is release 1.4's with a patch (``eco/gain_hold_bench.patch``) that make applies to a copy in ``build/gain_hold/source/``, together with the RTL patch. The model gains ``GAIN_HOLD`` in its parameter set and ``ID`` version 2, and ``python3 model/cases.py`` regenerates every case in the copy. The testbench takes the root of its case folders from ``+cases=DIR`` (default ``tests/cases``), and the ECO's configuration runs the same twelve runs with the copy's root. No run was added. The new cases went into existing runs.
+The model carries ``GAIN_HOLD`` in its parameter set, and the cases of the gain hold went into existing runs when release 1.5 added it. No run was added. The testbench takes the root of its case folders from ``+cases=DIR`` (default ``tests/cases``).
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +337,7 @@ Release 1.5's bench is release 1.4's with a patch (``eco/gain_hold_bench.patch``
      - the access in the first cycle after the first reset reads ``LMS`` as 0x0000_1441 with two wait states, and a write of ``LMS`` in the first cycle after the synchronized release of the second takes effect
      - ``reset_apb``
    * - ``ID``
-     - bits 31:8 read 0x4E5502 at every run's first access and in the register map
+     - bits 31:8 read 0x4E5503 at every run's first access and in the register map
      - every run
    * - workload with the hold clear
      - release 1.4's expected files, one pixel per clock
@@ -345,7 +347,7 @@ Release 1.5's bench is release 1.4's with a patch (``eco/gain_hold_bench.patch``
 
 We saw the new checks fail on bad input. Release 1.4's RTL fails all twelve runs on ``ID`` and mismatches exactly where the hold acts, while ``workload``, ``stalls``, ``framing``, ``overrun``, ``shift_change`` and ``vote`` match release 1.4's results. The patched RTL fails against cases from each faulty model where that fault shows. The four checks of ``LMS`` after a reset cannot be made to fail without editing the RTL, so they were seen to fire in a scratch bench with their expectations inverted.
 
-On the patched copy all twelve runs pass in 17 s of simulation, with 97.1% of lines and 95.4% of branches covered. The sign-off command's mutant draw caught 29 of 30 general and 15 of 20 control mutants. A wider draw of our own over the four changed units found one survivor that the change concerns (the commit enable of ``gain_shift`` inverted), which the mid-frame and ``HOLD`` writes now catch by changing the step shifts too, and an inverted ``gain_hold_local`` is caught. Six survivors of that wider draw lie in release 1.4 logic that the change does not touch (``valid_9`` without reset, ``inside_y_high[3]``, ``raw_error`` stuck at 0 in ``any_error``, ``prevbin_seen`` without reset, ``vote_done`` stuck at 1 for ``status_votes``, ``admit_x`` equal to zero inverted in ``frame_begin``). They are listed here and left for a later round.
+When the gain hold was added, all twelve runs passed in 17 s of simulation, with 97.1% of lines and 95.4% of branches covered, and the sign-off command's mutant draw caught 29 of 30 general and 15 of 20 control mutants. With the RTL of release 1.6 they pass in 25 s, with the same coverage, and the draw catches 28 of 30 general and 16 of 20 control mutants. The six survivors are listed above. A wider draw of our own over the four changed units found one survivor that the change concerns (the commit enable of ``gain_shift`` inverted), which the mid-frame and ``HOLD`` writes now catch by changing the step shifts too, and an inverted ``gain_hold_local`` is caught. Six survivors of that wider draw lie in release 1.4 logic that the change does not touch (``valid_9`` without reset, ``inside_y_high[3]``, ``raw_error`` stuck at 0 in ``any_error``, ``prevbin_seen`` without reset, ``vote_done`` stuck at 1 for ``status_votes``, ``admit_x`` equal to zero inverted in ``frame_begin``). They are listed here and left for a later round.
 
 The closed-loop model still cannot follow a blanking reset that leaves ``s_coef_`` and ``s_prev_`` filler in every later frame, which is why ``reset_pix`` ends with the frame after that reset, as in release 1.4.
 
