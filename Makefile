@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(OPENROAD) OPENSTA_EXE=$(shell command -v sta) YOSYS_EXE=$(shell command -v yosys)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-INPUTS_synth = $(RTL) constraints/$(DESIGN).sdc flow/config.mk flow/synth_names.tcl $(GRADE)/grade.mk $(BUILD)/sad_columns
+INPUTS_synth = $(RTL) constraints/$(DESIGN).sdc constraints/nuc_drift.sdc flow/config.mk flow/synth_names.tcl flow/drift_netlist.py $(GRADE)/grade.mk $(BUILD)/sad_columns
 INPUTS_floorplan = flow/config.mk flow/util.tcl flow/pins.tcl flow/floorplan.tcl flow/scan_replace.tcl \
 	flow/tapcell.tcl flow/wrapper_flops.tcl flow/pdn.tcl
 INPUTS_place = flow/config.mk flow/scan_stitch.tcl flow/detail_place.tcl
@@ -51,9 +51,23 @@ $(BUILD)/sad_columns: FORCE
 
 $(BUILD)/inputs/synth: $(GRADE)/grade.mk $(BUILD)/sad_columns
 
+# nuc_drift holds the coefficient loop, the block's critical path, and is
+# synthesized on its own. In the block's synthesis its mapping follows the
+# names that every other unit gives the tools, and the same RTL mapped its
+# worst cone at 9.3 ns in release 1.4 and at 12.1 ns in release 1.5.
+DRIFT = $(BUILD)/drift
+ORFS_DRIFT = $(ORFS) WORK_HOME=$(DRIFT) RESULTS_DIR=$(DRIFT) LOG_DIR=$(DRIFT)/logs \
+	REPORTS_DIR=$(DRIFT)/reports OBJECTS_DIR=$(DRIFT)/objects \
+	DESIGN_NAME=nuc_drift DESIGN_NICKNAME=nuc_drift VERILOG_FILES=$(abspath rtl/nuc_drift.sv) \
+	VERILOG_TOP_PARAMS="TAG_WIDTH 19" SDC_FILE=$(abspath constraints/nuc_drift.sdc)
+
 $(BUILD)/1_synth.odb: $(BUILD)/inputs/synth
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) $(BUILD)/1_2_yosys.v
+	$(ORFS_DRIFT) clean_synth
+	$(ORFS_DRIFT) $(DRIFT)/1_2_yosys.v
+	python3 flow/drift_netlist.py $(BUILD)/1_2_yosys.v $(DRIFT)/1_2_yosys.v
+	$(ORFS) do-1_synth
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.odb
 	cp $(BUILD)/1_2_yosys.v $@
