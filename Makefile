@@ -54,12 +54,13 @@ $(BUILD)/inputs/synth: $(GRADE)/grade.mk $(BUILD)/sad_columns
 # nuc_drift holds the coefficient loop, the block's critical path, and is
 # synthesized on its own. In the block's synthesis its mapping follows the
 # names that every other unit gives the tools, and the same RTL mapped its
-# worst cone at 9.3 ns in release 1.4 and at 12.1 ns in release 1.5.
+# worst cone at 9.3 ns in release 1.4 and at 12.1 ns in release 1.5. The
+# unit holds no macro, so the SRAM views stay out of its mapping.
 DRIFT = $(BUILD)/drift
 ORFS_DRIFT = $(ORFS) WORK_HOME=$(DRIFT) RESULTS_DIR=$(DRIFT) LOG_DIR=$(DRIFT)/logs \
 	REPORTS_DIR=$(DRIFT)/reports OBJECTS_DIR=$(DRIFT)/objects \
 	DESIGN_NAME=nuc_drift DESIGN_NICKNAME=nuc_drift VERILOG_FILES=$(abspath rtl/nuc_drift.sv) \
-	VERILOG_TOP_PARAMS="TAG_WIDTH 19" SDC_FILE=$(abspath constraints/nuc_drift.sdc)
+	VERILOG_TOP_PARAMS="TAG_WIDTH 19" SDC_FILE=$(abspath constraints/nuc_drift.sdc) ADDITIONAL_LIBS= ADDITIONAL_LEFS=
 
 $(BUILD)/1_synth.odb: $(BUILD)/inputs/synth
 	$(ORFS) clean_synth
