@@ -297,3 +297,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - none (ECO routed clean in its first session)
      - 0
      - 3,043.8 x 1,901.3
+   * - r29
+     - 84a92f6
+     - release 1.6's RTL laid out from synthesis: crossing repaired, gain hold in the RTL
+     - signal route, stopped: setup failed at global route on ``nuc_drift`` after its mapping changed
+     - -1.861 (global route)
+     - -11.80
+     -
+     - 5 (global route)
+     -
+     - 3,043.8 x 1,901.3
