@@ -5,6 +5,15 @@ Transom-NUC integration notes
 
 Every figure below comes from run r25, the release run of release 1.4, on whose final database the views were built. The sign-off command passes the block with its release bars. One target of our own, the tree's skew over all registers, is missed and listed at the end.
 
+Release 1.6
+-----------
+
+Release 1.6 changes the RTL of the parameter and status crossing and nothing else. Its layout is not signed off yet, so the views and every figure in these notes are release 1.5's.
+
+* After a reset of either domain, the first parameter or status copy waits one cycle of its own clock behind the fall of the peer-down flag, so that no copy is acknowledged without being taken.
+* A status copy that an APB reset dropped returns its events to the pixel domain's sticky registers. A vote done or an error during ``rst_apb_n`` therefore reaches ``IRQ_STATUS`` and ``ERROR`` within 0.5 us of its release. In release 1.5 it could be lost, and a DMA waiting for ``IRQ_STATUS[0]`` could then wait for good.
+* ``ID`` reads 0x4E55_03\ *nn* (version 3).
+
 Release 1.5
 -----------
 
@@ -327,7 +336,7 @@ Restart after a reset or a framing error
 The block realigns every stream by itself at the stream's next start of frame, so the DMA never needs a restart signal from it. The rules below are those of the design review's rows DR-12 to DR-16.
 
 * After ``rst_pix_n``, each input drops beats until its next ``tuser``, and until the first raw start of frame is accepted these drops are not framing errors. The DMA may finish a fetch it has begun and then start each stream's next frame from its first beat. The output writers must realign at the next ``tuser`` of each output, since an output frame in progress was cut short. A stream still in mid-frame when a frame opens is filler for that frame, and the raw frame runs without it.
-* After ``rst_apb_n`` the streams run on. Software rewrites the parameter registers and ``IRQ_ENABLE``, since they are back at their reset values.
+* After ``rst_apb_n`` the streams run on. Software rewrites the parameter registers and ``IRQ_ENABLE``, since they are back at their reset values. From release 1.6 on, a vote done or an error during the reset reaches ``IRQ_STATUS`` within 0.5 us of its release, and a vote done of the last 0.3 us before the reset may set ``IRQ_STATUS[0]`` again after it, with the same ``FRAME_COUNT``. A DMA that starts its ``s_prev_`` fetch on it therefore compares ``FRAME_COUNT`` with the frame it last fetched for.
 * A framing error (a short or long line, an early start of frame, or a beat without ``tuser`` where a frame must begin) sets the stream's bit in ``ERROR`` and makes the frame unclean. The rest of that stream's frame is filler, and the stream realigns at its own next start of frame. The DMA goes on with the next frame and re-sends nothing. If its own count went out of step, it restarts that stream at the next frame boundary.
 * A stray beat without ``tuser`` in the blanking turns the ``s_coef_`` or ``s_prev_`` tracker to dropping, so that the stream is filler for the next frame and its own start of frame comes late (review finding DR-16). The block drops that late start of frame with the rest of its frame, H lines counted by ``tlast``, and then waits for the next start of frame, so the stream is aligned again at the following frame even when the DMA keeps the same late timing. The case costs one flagged frame of filler on that stream, and updates resume in the third frame after it.
 * This holds while the late frame's beats end before the next raw start of frame. A stream that sends one beat a clock takes 1,310,720 clocks for a frame of 1,347,840, so its start of frame may come up to 37,120 clocks (28.6 lines) after the raw one. A later stream makes the next frame filler too, with its framing error, and realigns once its lateness falls under that figure.

@@ -556,7 +556,7 @@ Every macro edge carries signal pins and the macros block met1 to met4, so every
 Gain hold
 ---------
 
-``GAIN_HOLD`` (``LMS[1]``, see the interface note) holds the gain terms while the offsets go on refining. Release 1.5 added it as an ECO on the routed database of release 1.4, and from release 1.6 on it is part of the RTL and laid out with the rest of the block.
+``GAIN_HOLD`` (``LMS[1]``, see the interface note) holds the gain terms while the offsets go on refining. Release 1.5 added it as an ECO on the routed database of release 1.4, and from release 1.6 on it is part of the RTL.
 
 Where the hold acts
 ~~~~~~~~~~~~~~~~~~~
