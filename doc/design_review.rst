@@ -1,7 +1,7 @@
 Transom-NUC design review
 =========================
 
-The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second reading later added DR-12 to DR-15, and DR-16 was found while the trackers were built. DR-17 to DR-20 were found by the first runs through the clock tree and routing and by the netlist simulations, and the changes they brought were read against the requirements in the same way. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. The results of those tests are in the README and in runs/.
+The plan was reviewed before design work by reading it against the requirements, working concrete cases through it and recomputing its budgets. A second reading later added DR-12 to DR-15, and DR-16 was found while the trackers were built. DR-17 to DR-20 were found by the first runs through the clock tree and routing and by the netlist simulations, and DR-21 and DR-22 by a simulation of the crossing with its synchronizer inputs apart. The changes they brought were read against the requirements in the same way. Each row gives the failing case, its severity, the fix now in the specification (or the reason for none) and the test or run that covers it. The results of those tests are in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +112,16 @@ The plan was reviewed before design work by reading it against the requirements,
      - minor
      - The output word clears with the pixel reset, and the interface note says so.
      - the four-state netlist simulation
+   * - DR-21
+     - After ``rst_apb_n``, the pixel side lowers its peer-down flag and toggles its first status request on one edge. The APB side sees the toggle a cycle before the flag, follows it without taking the copy, and the framing error and vote done held during the reset never reach ``ERROR`` and ``IRQ_STATUS``. The parameter copy after ``rst_pix_n`` has the same shape.
+     - serious
+     - The first copy in each direction waits a cycle behind the fall of the peer-down flag, and the 6 ns bound on the crossing paths keeps the two in that order.
+     - the crossing bench with wire delays, ``tests/crossing/``
+   * - DR-22
+     - The pixel side sees an APB reset two or three ``clk_pix`` edges late. A status copy sent in that window is dropped by the APB side, and an event of the reset's first edge goes with it.
+     - serious
+     - A copy unacknowledged when the pixel side sees the APB side down returns its events to the sticky registers. An event of the last 0.3 us before the reset may then be reported twice, and the interface note says so.
+     - the crossing bench, with the events on the first edge of the reset
 
 Gain hold
 ---------

@@ -25,7 +25,7 @@ Release 1.5 is release 1.4's routed database with the gain-hold ECO (run r28). F
 * The Liberty models keep their 592 arcs and their pins. The arcs that changed are those of the APB address inputs, which now also reach ``apb_prdata[9:8]`` through the ``ID`` term. The largest change is the setup of ``apb_paddr[5]``, 0.401 ns later at ss (5.00 to 5.40 ns) and 0.048 ns at ff, still under the 5.46 ns that ``apb_psel`` already needs. The address hold arcs moved by 0.043 ns at most. The clock-to-output arcs moved by 0.010 ns at most, that of ``apb_prdata[2]`` at ss, whose output net gained 2 fF of coupling from two rerouted address nets of the ``ID`` term. The models stand within 0.001 ns of the block's own timing at both corners.
 * Setup is +0.191 ns at ss and hold +0.036 ns at ff, power 155.0 mW at tt (est.), and the ``clk_pix`` insertion 2.71 to 3.31 ns at ss, as in release 1.4.
 
-The views are in ``build/transom_nuc_gain_hold/handoff/``, written by ``make gain-hold-handoff``. The rest of these notes gives release 1.4's figures from r25, which release 1.5 repeats except where this section says otherwise.
+The views are in ``build/transom_nuc_gain_hold/handoff/``, written by ``make gain-hold-handoff`` at commit 0ff5c03. The rest of these notes gives release 1.4's figures from r25, which release 1.5 repeats except where this section says otherwise.
 
 Outline and pins
 ----------------
