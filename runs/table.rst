@@ -307,3 +307,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 5 (global route)
      -
      - 3,043.8 x 1,901.3
+   * - r30
+     - 38d26a3
+     - ``nuc_drift`` synthesized on its own and put into the block's netlist
+     - ECO round, stopped in its whole-block route session: three spacing violations from the signal route, two at the ``ref_even`` clock port net
+     - -0.112 (routed, before the ECO round)
+     -
+     - +0.002
+     - 3 (global route)
+     - 3
+     - 3,043.8 x 1,901.3
