@@ -10,17 +10,21 @@ file delete -force $work_dir
 file mkdir $work_dir
 set session_count 0
 
-proc route_session {input output antennas all clear} {
+proc route_session {input output antennas all clear {nets {}}} {
     set stem $::work_dir/session_[incr ::session_count]
     set names [open $stem.clear w]
     puts $names [join $clear \n]
+    close $names
+    set names [open $stem.nets w]
+    puts $names [join $nets \n]
     close $names
     set ::env(ECO_ROUTE_INPUT) $input
     set ::env(ECO_ROUTE_OUTPUT) $output
     set ::env(ECO_ROUTE_CLEAR) $stem.clear
     set ::env(ECO_ROUTE_ANTENNAS) $antennas
     set ::env(ECO_ROUTE_ALL) $all
-    puts "Routing session [file tail $stem]: [file tail $input] to [file tail $output], antennas $antennas, all wires $all, [llength $clear] cells cleared"
+    set ::env(ECO_ROUTE_CLEAR_NETS) $stem.nets
+    puts "Routing session [file tail $stem]: [file tail $input] to [file tail $output], antennas $antennas, all wires $all, [llength $clear] cells and [llength $nets] nets cleared"
     set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
                            flow/eco_route_session.tcl >& $stem.log}]
     set log [open $stem.log]
@@ -44,20 +48,46 @@ proc route_session {input output antennas all clear} {
     error "Routing session [file tail $stem] failed, see $stem.log"
 }
 
+proc violation_nets {report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            if {$name ni $nets} {
+                lappend nets $name
+            }
+        }
+    }
+    close $file
+    return $nets
+}
+
 # Incremental route, then the whole block
 # A pin without access point clears its cell's nets and the session starts
-# again from the same input. Should that not converge, every signal wire is
-# cleared and the block is routed anew on the round's guides.
+# again from the same input. The nets named in violations that an
+# incremental route kept are cleared once and routed afresh, since the
+# router repairs a wire it keeps only within its own search window: in r30
+# a met4 spacing error within ring/read_address_q[1] outlived 64 iterations
+# of the signal route and the round's first session. Should that not
+# converge, every signal wire is cleared and the block is routed anew on the
+# round's guides.
 proc route_with_retries {input output antennas} {
     set clear {}
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        set figures [route_session $input $output $antennas 0 $clear]
+    set nets {}
+    for {set attempt 1} {$attempt <= 6} {incr attempt} {
+        set figures [route_session $input $output $antennas 0 $clear $nets]
         if {[dict exists $figures missing_access]} {
             lappend clear [dict get $figures missing_access]
             continue
         }
         if {[dict get $figures violations] == 0} {
             return $figures
+        }
+        if {![llength $nets]} {
+            set nets [violation_nets $output.drc.rpt]
+            if {[llength $nets]} {
+                continue
+            }
         }
         break
     }

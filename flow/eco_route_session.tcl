@@ -35,6 +35,21 @@ foreach name [split [string trim [read $names]] \n] {
 }
 close $names
 
+# CLEARED NETS
+set names [open $::env(ECO_ROUTE_CLEAR_NETS)]
+foreach name [split [string trim [read $names]] \n] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "No net $name to clear"
+    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+close $names
+
 # HELD TRUNK NETS
 # Trunk nets whose first-pass wire is intact are held as special nets, as in
 # the trunk-first route, and any other net with a rule loses its wire and is

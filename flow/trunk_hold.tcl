@@ -28,11 +28,50 @@ proc wire_shapes { wire } {
   return $shapes
 }
 
+# PATCHES
+# A wire's min-area patches (RECT in DEF) are no path shapes, so a net held
+# by its path shapes alone lost them, and the router could lay a signal wire
+# against a patch that came back on release. Their offsets are read from the
+# wire's raw opcodes (14 for a rect, 11 for each further operand), since the
+# decoder's getRect takes output arguments that Tcl cannot pass, and their
+# point and layer from the decoder.
+proc wire_patches { wire } {
+  set offsets {}
+  set count [$wire length]
+  for { set index 0 } { $index < $count } { incr index } {
+    if { ([$wire getOpcode $index] & 31) == 14 } {
+      lappend offsets [lmap step {0 1 2 3} { $wire getData [expr { $index + $step }] }]
+    }
+  }
+  set patches {}
+  if { ![llength $offsets] } {
+    return $patches
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set point {0 0}
+  while { [set opcode [$decoder next]] != 12 } {
+    if { $opcode == 4 || $opcode == 5 } {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif { $opcode == 8 } {
+      lassign $point x y
+      lassign [lindex $offsets [llength $patches]] dx0 dy0 dx1 dy1
+      lappend patches [list [$decoder getLayer] [expr { $x + $dx0 }] [expr { $y + $dy0 }] \
+        [expr { $x + $dx1 }] [expr { $y + $dy1 }]]
+    }
+  }
+  if { [llength $patches] != [llength $offsets] } {
+    error "wire of [[$wire getNet] getName]: [llength $offsets] rect opcodes, [llength $patches] rects decoded"
+  }
+  return $patches
+}
+
 # Returns the held nets as a dict of name to {wire guides}, and the met3 and
 # met4 shapes in ::held_shapes.
 proc hold_trunk_nets { nets } {
   set held [dict create]
   set ::held_shapes {}
+  set patch_count 0
   foreach net $nets {
     set wire [$net getWire]
     if { $wire eq "NULL" } {
@@ -56,6 +95,12 @@ proc hold_trunk_nets { nets } {
         lappend ::held_shapes [list $layer $x0 $y0 $x1 $y1]
       }
     }
+    foreach patch [wire_patches $wire] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE [expr { $x1 - $x0 >= $y1 - $y0 ? 1 : 2 }]
+      lappend ::held_shapes $patch
+      incr patch_count
+    }
     # A special net keeps no guides in the router (DRT-0218).
     set guides {}
     foreach guide [$net getGuides] {
@@ -66,7 +111,7 @@ proc hold_trunk_nets { nets } {
     dict set held [$net getName] [list $wire $guides]
     $net setSpecial
   }
-  puts "Held [dict size $held] trunk nets as special nets"
+  puts "Held [dict size $held] trunk nets as special nets, with $patch_count patches"
   return $held
 }
 
