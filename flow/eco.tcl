@@ -126,49 +126,6 @@ foreach corner {slow fast} {
 # The margin covers the diodes that antenna repair may add to the new nets.
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 
-# Repair skips a held macro pin net and a net that a tie cell holds constant,
-# but sign-off still judges their slew, so the driver is sized up by hand
-# until the net passes. The address and mask pins of r09 saw 0.43 ns.
-# Nets over the slew limit
-proc slew_violating_nets {} {
-    set nets [dict create]
-    foreach corner {slow fast} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -scenes $corner
-        foreach line [split [sta::redirect_string_end] \n] {
-            if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
-            set pin [get_pins -quiet $name]
-            if {[llength $pin]} {
-                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
-            } else {
-                dict set nets [get_full_name [get_nets $name]] 1
-            }
-        }
-    }
-    return [dict keys $nets]
-}
-
-# Held and constant nets
-set held [dict create]
-foreach net $macro_nets {
-    dict set held [$net getName] 1
-}
-set sized 0
-foreach name [slew_violating_nets] {
-    set net [get_nets $name]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
-    if {![dict exists $held $name] && [sta::pin_sim_logic_value $driver] ni {0 1}} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[[$inst getMaster] isBlock]} continue
-    foreach master [stronger_masters [$inst getMaster]] {
-        replace_cell [$inst getName] $master
-        incr sized
-        if {[violators -max_slew -net $name] == 0} break
-    }
-}
-puts "Sized up $sized drivers of held and constant nets"
-
 # Buffers for drivers at their largest size
 set buffered 0
 foreach entry $top_size_nets {
@@ -216,6 +173,51 @@ foreach entry $top_size_nets {
 }
 puts "Buffered $buffered nets whose driver has no larger size"
 
+# Repair skips a held macro pin net and a net that a tie cell holds constant,
+# but sign-off still judges their slew, so the driver is sized up by hand
+# until the net passes. The address and mask pins of r09 saw 0.43 ns. This
+# covers every net still over the limit, after the buffers above and again
+# after timing repair, since a driver taken to a larger size loads the nets
+# into it: in r31 the raw tracker's a2111oi_4 left the two nor4_1 that drive
+# it at 0.99 and 0.93 ns.
+# Nets over the slew limit
+proc slew_violating_nets {} {
+    set nets [dict create]
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -scenes $corner
+        foreach line [split [sta::redirect_string_end] \n] {
+            if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
+            set pin [get_pins -quiet $name]
+            if {[llength $pin]} {
+                dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+            } else {
+                dict set nets [get_full_name [get_nets $name]] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Nets left over the limit
+proc size_up_slew_drivers {} {
+    set sized 0
+    foreach name [slew_violating_nets] {
+        set net [get_nets $name]
+        set driver [get_pins -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1 || [sta::is_clock $driver]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach master [stronger_masters [$inst getMaster]] {
+            replace_cell [$inst getName] $master
+            incr sized
+            if {[violators -max_slew -net $name] == 0} break
+        }
+    }
+    puts "Sized up $sized drivers of nets over the slew limit"
+}
+size_up_slew_drivers
+
 # Setup and hold
 # The routing sessions route the trunk nets again after repair, which moved
 # ff hold by up to 0.056 ns in r12 (+0.031 ns repaired, -0.025 ns routed).
@@ -230,6 +232,7 @@ foreach net $macro_nets {
 
 # HOLD ENDPOINTS LEFT
 insert_hold_cells $hold_margin $hold_margin eco_hold
+size_up_slew_drivers
 
 report_figures repair
 
