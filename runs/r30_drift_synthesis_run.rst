@@ -28,7 +28,7 @@ Global route left 3 edges of overflow, and the trunk route none. The signal rout
         srcs: net:ring/read_address_q\[1\]
         bbox = (2902.8600, 1433.2500) - (2903.2000, 1433.4400) on Layer met4
 
-Two lie between a held trunk wire, the clock port net of ``ref_even/macro``, and an obstruction at (520.6, 747.6) um, the same macro pin whose access has stopped the first ECO session with DRT-1231 since r24. The third is a met4 spacing error within one signal net. The ECO round's first, incremental session kept all three. Its second session clears every signal wire and routes the block anew, and it was still running when we stopped. It cannot move a held trunk wire, so the first two violations will stay unless the trunk route itself changes.
+Two lie where the leaf net ``clock_port_ref_even_macro_port1_0_buffer_net`` climbs to the clk1 pin of ``ref_even/macro``. The two obstructions are the spacing drawn around the held trunk net ``clock_port_ref_even_macro_port1_buffer_net``, which the trunk route had laid along the macro's edge 0.72 um below the pin, so that 0.42 um was left for the leaf net's via. The same pin has stopped the ECO round's first session with DRT-1231 since r24. The third is a met4 spacing error within one signal net. The ECO round's first, incremental session kept all three. Its second session clears every signal wire and routes the block anew, and it was still running when we stopped. It cannot move a held trunk wire, so the first two violations will stay unless the trunk route itself changes.
 
 .. image:: r30_routed.png
    :width: 480

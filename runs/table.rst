@@ -317,3 +317,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 3 (global route)
      - 3
      - 3,043.8 x 1,901.3
+   * - r31
+     - afeb3e1 (route), 703f0f9 (ECO round, sign-off and hand-off)
+     - r30's stages to global route, trunk route clear of macro pins, trunk patches held, ECO slew sizing after the buffers
+     - GDS, sign-off with ``--record`` and ``--release``, hand-off views checked
+     - +0.076
+     - 0.00
+     - +0.067
+     - 3 (global route)
+     - 0
+     - 3,043.8 x 1,901.3
