@@ -415,30 +415,35 @@ Expected and measured
      - r22 with balance
      - r23 release
      - r25 release
+     - r31 release 1.6
    * - ``clk_pix`` insertion
      - 6.40 to 7.58 ns
      - 2.66 to 3.22 ns
      - 2.64 to 3.22 ns
      - 2.63 to 3.21 ns
      - 2.71 to 3.31 ns
+     - 2.81 to 3.35 ns
    * - ``clk_pix`` skew, registers and macro pins
      - 1.18 ns
      - 0.565 ns
      - 0.575 ns
      - 0.576 ns
      - 0.596 ns
+     - 0.538 ns
    * - macro pins from the register mean
      -
      - -0.06 to +0.23 ns
      - -0.14 to +0.24 ns
      - -0.14 to +0.24 ns
      - -0.15 to +0.24 ns
+     - -0.15 to +0.22 ns
    * - trunk nets
      - 586
      - 362
      - 452
      - 452
      - 452
+     - 458, both clocks (trunk report)
 
 The run records give the rest. Insertion meets its target of 3.5 ns and the skew misses 0.5 ns, as the pending list says. From r25 on, every trunk pin is reached through a via stack from met3, which added about 0.1 ns of insertion and 0.02 ns of skew to r23's tree.
 
