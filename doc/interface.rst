@@ -186,7 +186,7 @@ Parameter registers carry a parity bit in bit 31. A register is consistent when 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4E55_02\ *nn*
+     - 0x4E55_03\ *nn*
      - [31:16] 0x4E55, [15:8] version 3 (2 in release 1.5, 1 in release 1.4), [7:0] ``SAD_COLUMNS``
    * - 0x004
      - ``CONTROL``
@@ -310,7 +310,7 @@ Resets
 
 ``rst_pix_n`` must stay low for at least four ``clk_apb`` cycles (80 ns). Pixel status reads as reset from four ``clk_apb`` cycles after it falls until the crossing restarts.
 
-``rst_apb_n`` alone returns the registers to their reset values and clears the sticky bits. Streaming goes on. The crossing stays idle while either domain is in reset, and the staged set is refreshed from the reset values afterwards. The pixel domain treats the frame in progress as unclean, so the two frames after the reset make no update. Events of the pixel domain during the reset are held. They reach ``ERROR`` and ``IRQ_STATUS``, and ``SHIFT``, ``FRAME_COUNT`` and ``STATUS`` show the pixel domain's values again, within 0.5 us of ``rst_apb_n`` rising. An event of the last 0.3 us before ``rst_apb_n`` falls may be reported there again, since the pixel domain cannot tell whether the APB domain took it before its reset.
+``rst_apb_n`` alone returns the registers to their reset values and clears the sticky bits. Streaming goes on. The crossing stays idle while either domain is in reset, and the staged set is refreshed from the reset values afterwards. The pixel domain treats the frame in progress as unclean, so the two frames after the reset make no update. Events of the pixel domain during the reset are held. They reach ``ERROR`` and ``IRQ_STATUS``, and ``SHIFT``, ``FRAME_COUNT`` and ``STATUS`` show the pixel domain's values again, within 0.5 us of ``rst_apb_n`` rising. An event of the last 0.3 us before ``rst_apb_n`` falls may be reported there again, since the pixel domain cannot tell whether the APB domain took it before its reset. It may also be cleared by the reset without reaching ``ERROR`` and ``IRQ_STATUS``.
 
 Updates
 -------

@@ -287,7 +287,7 @@ Parameters and crossing
 
 The registers live in the ``clk_apb`` domain. ``nuc_param_cdc`` copies ``CONTROL`` and the five parameter registers into a held buffer, raises a request toggle, and the pixel domain, after a two-flop synchronizer, takes the buffer into the staged set and returns an acknowledge toggle. The next copy starts as soon as the acknowledge returns. A write that completes just after a copy was taken waits for that handshake to finish and for the next one, up to 8 ``clk_pix`` and 4 ``clk_apb`` cycles (179 ns), since each two-flop synchronizer may take a third cycle to see its toggle. That gives the 0.5 us of the interface note with 321 ns to spare. A pixel event reaches the APB registers within 3 ``clk_pix`` and 6 ``clk_apb`` cycles (157 ns). A pixel-domain reset returns the staged set to the reset values until the first copy after it. Status flows back by the same kind of handshake: error events, the vote done, the shift, the votes cast and the frame count.
 
-While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. Each side raises its alive flag and lowers its peer-down flag to restart, and these pass separate synchronizer bits, so the far side may see them a cycle apart. The first copy in each direction therefore waits one cycle of its own clock behind the fall of its peer-down flag, and a toggle never reaches the far side before the flag that lets it be taken. The crossing paths are bounded to 6 ns, which leaves at least 6.36 ns between the two at the far synchronizer. The pixel side sees an APB reset only through its synchronizer, so it may send a status copy after ``rst_apb_n`` has fallen, which the APB side then drops. A status copy that is still unacknowledged when the pixel side sees the APB side down therefore returns its events to the sticky registers. They go out with the first status copy after the restart, together with the events that came during the reset. A copy that the APB side took just before its reset is then reported twice, which touches only events of the last 0.3 us before the reset. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
+While either domain is in reset, both sides of each handshake hold still. A synchronized copy of the other domain's reset tells each side when to restart. Each side raises its alive flag and lowers its peer-down flag to restart, and these pass separate synchronizer bits, so the far side may see them a cycle apart. The first copy in each direction therefore waits one cycle of its own clock behind the fall of its peer-down flag, and a toggle never reaches the far side before the flag that lets it be taken. The crossing paths are bounded to 6 ns, which leaves at least 6.36 ns between the two at the far synchronizer. The pixel side sees an APB reset only through its synchronizer, so it may send a status copy after ``rst_apb_n`` has fallen, which the APB side then drops. A status copy that is still unacknowledged when the pixel side sees the APB side down therefore returns its events to the sticky registers. They go out with the first status copy after the restart, together with the events that came during the reset. A copy that the APB side took just before its reset is then reported twice. A copy that the APB side took in its last cycle before the reset, or whose request toggle the reset value of the acknowledge matches, counts as acknowledged and is cleared unreported. Both touch only events of the last 0.3 us before the reset. The parity check and the geometry check are made in the pixel domain at the commit, so a fault in the crossing is caught too.
 
 The frame history is two bits, clean(n - 1) and clean(n), shifted at each vote done. A frame is clean when no framing error, parameter error or overrun was seen between the vote done before it and its own. A reset of the pixel domain clears the history, and a reset of the APB domain clears it and marks the frame in progress unclean.
 
