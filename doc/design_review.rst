@@ -120,7 +120,7 @@ The plan was reviewed before design work by reading it against the requirements,
    * - DR-22
      - The pixel side sees an APB reset two or three ``clk_pix`` edges late. A status copy sent in that window is dropped by the APB side, and an event of the reset's first edge goes with it.
      - serious
-     - A copy unacknowledged when the pixel side sees the APB side down returns its events to the sticky registers. An event of the last 0.3 us before the reset may then be reported twice, and the interface note says so.
+     - A copy unacknowledged when the pixel side sees the APB side down returns its events to the sticky registers. An event of the last 0.3 us before the reset may then be reported twice or cleared unreported, and the interface note says so.
      - the crossing bench, with the events on the first edge of the reset
 
 Gain hold

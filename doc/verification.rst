@@ -401,7 +401,7 @@ The outputs are sampled at both edges of their own clock. We check that these ar
 * ``apb_pready``, ``apb_pslverr`` and ``irq``.
 * Each ``tdata`` whenever its ``tvalid`` is high.
 
-Five APB reads run alongside, of ``ID``, ``STATUS``, ``ID``, ``STATUS`` and ``STATUS`` in that order. The first starts in the first ``clk_apb`` cycle after ``rst_apb_n`` rises, so the interface stretches it until the synchronized reset is released. ``apb_prdata`` must be known at each edge of the access phase once checks have started, and at the edge that completes the read. ``ID`` must read 0x4E5501 in bits 31:8, ``STATUS`` must read zero in bits 31:2, and ``apb_pslverr`` must stay low. The script names the first unknown output with its time, and the cell that drives every unknown output.
+Five APB reads run alongside, of ``ID``, ``STATUS``, ``ID``, ``STATUS`` and ``STATUS`` in that order. The first starts in the first ``clk_apb`` cycle after ``rst_apb_n`` rises, so the interface stretches it until the synchronized reset is released. ``apb_prdata`` must be known at each edge of the access phase once checks have started, and at the edge that completes the read. ``ID`` must read 0x4E5503 in bits 31:8, ``STATUS`` must read zero in bits 31:2, and ``apb_pslverr`` must stay low. The script names the first unknown output with its time, and the cell that drives every unknown output.
 
 ``--no-reset`` never asserts the resets, and the run must fail.
 
