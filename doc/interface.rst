@@ -308,7 +308,7 @@ Resets
 
 ``rst_pix_n`` alone stops the pixel domain at once. Every ``tready`` and ``tvalid`` falls, beats in the skid buffers and the pipeline are lost, and an output frame in progress is cut short. Every output port is known from the reset on. ``tdata``, ``tuser``, ``tlast`` and ``m_coef_tkeep`` of the three output streams are low until their first beat. After the reset every input drops beats until its next ``tuser``, and every output starts with a whole frame. The registers keep their values, and the first start of frame is accepted once the staged set has been refreshed. The two frames after the reset make no update.
 
-``rst_pix_n`` must stay low for at least four ``clk_apb`` cycles (80 ns). Pixel status reads as reset from four ``clk_apb`` cycles after it falls until the crossing restarts.
+``rst_pix_n`` must stay low for at least four ``clk_apb`` cycles (80 ns). Pixel status reads as reset from four ``clk_apb`` cycles after it falls until the crossing restarts. Events that the pixel domain has not yet handed to the APB domain are lost with the reset, those held through an ``rst_apb_n`` still low included, so they never reach ``ERROR`` or ``IRQ_STATUS``.
 
 ``rst_apb_n`` alone returns the registers to their reset values and clears the sticky bits. Streaming goes on. The crossing stays idle while either domain is in reset, and the staged set is refreshed from the reset values afterwards. The pixel domain treats the frame in progress as unclean, so the two frames after the reset make no update. Events of the pixel domain during the reset are held. They reach ``ERROR`` and ``IRQ_STATUS``, and ``SHIFT``, ``FRAME_COUNT`` and ``STATUS`` show the pixel domain's values again, within 0.5 us of ``rst_apb_n`` rising. An event of the last 0.3 us before ``rst_apb_n`` falls may be reported there again, since the pixel domain cannot tell whether the APB domain took it before its reset. It may also be cleared by the reset without reaching ``ERROR`` and ``IRQ_STATUS``.
 

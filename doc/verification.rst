@@ -236,7 +236,7 @@ Crossing with wire delays
 
 Every bench above runs the crossing with zero delays, where the flags that one edge launches into separate synchronizer bits always arrive together. ``tests/crossing/`` checks the restart of the crossing with those arrivals apart. Its bench, ``crossing_tb``, wires ``nuc_param_cdc``, ``nuc_apb_regs`` and both reset synchronizers as the top level does and runs in Icarus Verilog. It replaces ``nuc_sync`` by a model with the same two flops and a transport delay in front of each input bit, longer on the peer-down flag and on the alive flag by set amounts, so that no edge is swallowed.
 
-Each sweep steps ``clk_apb`` against ``clk_pix`` through 400 phases of 0.05 ns, and the APB reset falls 0 to 12 ``clk_pix`` edges later in each phase, so that it meets the status copies at every point of their round trip. Every phase makes two cases.
+Each sweep steps ``clk_apb`` against ``clk_pix`` through 400 phases of 0.05 ns, and the APB reset falls 0 to 12 ``clk_pix`` edges later in each phase, so that it meets the status copies at every point of their round trip. Every phase makes three cases.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +251,11 @@ Each sweep steps ``clk_apb`` against ``clk_pix`` through 400 phases of 0.05 ns, 
    * - ``rst_pix_n`` alone for 200 ns
      - exactly one toggle of ``param_request_q`` between the release and ``staged_valid`` rising, so the first parameter copy after the restart is the one taken
      - every phase
+   * - ``rst_apb_n`` for 1 us with a framing error and a vote done during it, then ``rst_pix_n`` for 16 ``clk_pix`` cycles inside it, released first
+     - ``ERROR[0]``, ``IRQ_STATUS[1]`` and ``IRQ_STATUS[0]`` stay clear for 1.5 us after ``rst_apb_n`` rises and at least three status copies, no unknown read
+     - events on edges 24 and 40 of the reset, and both on edge 1
    
-The delays run as four sets, in ns of wire delay, extra delay of the peer-down flag and extra delay of the alive flag: 1.5, 0.3 and 0, then 1.5, 0.5 and 0, then 2.0, 0.5 and 0, and 0.5, 5.0 and 5.0. All lie inside the 6 ns bound of the constraints. ``python3 tests/crossing/run.py`` runs the eight sweeps in about 3 s and passes only with nothing lost anywhere. With ``--expect-fail`` it runs them on two broken copies of the crossing and passes only if each loses what the rule keeps.
+The delays run as four sets, in ns of wire delay, extra delay of the peer-down flag and extra delay of the alive flag: 1.5, 0.3 and 0, then 1.5, 0.5 and 0, then 2.0, 0.5 and 0, and 0.5, 5.0 and 5.0. All lie inside the 6 ns bound of the constraints. ``python3 tests/crossing/run.py`` runs the eight sweeps in about 11 s and passes only with nothing lost and nothing kept anywhere. With ``--expect-fail`` it runs them on three broken copies of the crossing and passes only if each loses or keeps what the rule does not. The third copy drops the pixel reset of the sticky vote done and runs 26 phases, twice every slip of the APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -260,21 +263,35 @@ The delays run as four sets, in ns of wire delay, extra delay of the peer-down f
    * - Crossing source
      - Status lost, phases of 3,200
      - Parameter copy dropped, phases of 3,200
+     - Status kept through a pixel reset
    * - release 1.5 (commit 0ff5c03)
      - 343
      - 366
+     - not run
    * - first copy held back only
      - 87, all with the events on edge 1
      - 0
+     - not run
    * - ``rtl/nuc_param_cdc.sv``
      - 0
      - 0
+     - 0 of 3,200
    * - copy without the two guards (``--expect-fail``)
      - 306
      - 366
+     - 0 of 3,200
    * - copy without the return of unacknowledged events (``--expect-fail``)
      - 87
      - 0
+     - 0 of 3,200
+   * - copy without the pixel reset of ``sticky_vote_q`` (``--expect-fail``, 26 phases a sweep)
+     - 0 of 208
+     - 0 of 208
+     - 208 of 208
+   * - copy without the pixel reset of ``sticky_events_q`` (by hand with ``--cdc``)
+     - 0
+     - 0
+     - 3,200 of 3,200
 
 The events read back at most 310 ns after ``rst_apb_n`` rises, against the 0.5 us of the interface note. The bench reads ``ERROR`` and ``IRQ_STATUS`` in turn, so this figure can be up to 80 ns late.
 

@@ -392,6 +392,81 @@ module crossing_tb;
         end
     endtask
 
+    task automatic nested_reset_case(output logic kept);
+        logic [31:0] data;
+        real         done_at;
+        real         pixel_released;
+        real         released;
+        real         framing_at;
+        real         error_irq_at;
+        real         vote_irq_at;
+        repeat (reset_slip) @(posedge clk_pix);
+        @(negedge clk_apb);
+        rst_apb_n = 1'b0;
+        fork
+            repeat (50) @(negedge clk_apb);
+            begin
+                fork
+                    begin
+                        repeat (framing_edge - 1) @(posedge clk_pix);
+                        pulse_framing_error();
+                    end
+                    begin
+                        repeat (vote_edge - 1) @(posedge clk_pix);
+                        pulse_vote_done();
+                    end
+                join
+                // The pixel reset falls only after both pulses have ended, as
+                // the bench clears the pixel inputs on its fall
+                repeat (8) @(negedge clk_pix);
+                rst_pix_n = 1'b0;
+                repeat (16) @(negedge clk_pix);
+                rst_pix_n      = 1'b1;
+                pixel_released = $realtime;
+            end
+        join
+        // APB release at least a clk_apb cycle after the pixel release
+        while ($realtime < pixel_released + 2.0 * APB_HALF) begin
+            @(negedge clk_apb);
+        end
+        if (registers.error_q !== '0 || registers.irq_status_q !== '0) begin
+            bench_error("ERROR or IRQ_STATUS not cleared by the APB reset");
+        end
+        rst_apb_n      = 1'b1;
+        released       = $realtime;
+        status_updates = 0;
+        framing_at     = -1.0;
+        error_irq_at   = -1.0;
+        vote_irq_at    = -1.0;
+        while (($realtime < released + STATUS_WATCH || status_updates < 3) && $realtime < released + 3000.0) begin
+            apb_read(ERROR_ADDRESS, data, done_at);
+            if ($isunknown(data)) begin
+                bench_error($sformatf("ERROR read %h", data));
+            end
+            if (data[RAW_FRAMING_BIT] === 1'b1 && framing_at < 0.0) begin
+                framing_at = done_at - released;
+            end
+            apb_read(IRQ_STATUS_ADDRESS, data, done_at);
+            if ($isunknown(data)) begin
+                bench_error($sformatf("IRQ_STATUS read %h", data));
+            end
+            if (data[ERROR_IRQ_BIT] === 1'b1 && error_irq_at < 0.0) begin
+                error_irq_at = done_at - released;
+            end
+            if (data[VOTE_IRQ_BIT] === 1'b1 && vote_irq_at < 0.0) begin
+                vote_irq_at = done_at - released;
+            end
+        end
+        if (status_updates < 3) begin
+            bench_error("the crossing did not restart after the pixel reset within the APB reset");
+        end
+        kept = framing_at >= 0.0 || error_irq_at >= 0.0 || vote_irq_at >= 0.0;
+        if (kept) begin
+            $display("crossing: phase %0.2f ns: status kept through the pixel reset, read after release at ERROR[0] %0.1f, IRQ_STATUS[1] %0.1f, IRQ_STATUS[0] %0.1f ns (-1 never)",
+                     apb_phase, framing_at, error_irq_at, vote_irq_at);
+        end
+    endtask
+
     // SWEEP
 
     initial begin
@@ -401,9 +476,11 @@ module crossing_tb;
         string dump_file;
         int    status_lost;
         int    parameter_dropped;
+        int    status_kept;
         logic  ok;
         logic  lost;
         logic  dropped;
+        logic  kept;
 
         if (!$value$plusargs("first_phase=%d", first_phase)) first_phase = 0;
         if (!$value$plusargs("phases=%d", phases)) phases = 400;
@@ -413,6 +490,7 @@ module crossing_tb;
         if ($value$plusargs("vote_edge=%d", vote_edge)) $display("crossing: vote done on clk_pix edge %0d of the APB reset", vote_edge);
         status_lost       = 0;
         parameter_dropped = 0;
+        status_kept       = 0;
         // The synchronizer models read their delays at time 0
         #1;
         if (crossing.pixel_sync.wire_delay != crossing.apb_sync.wire_delay
@@ -432,17 +510,19 @@ module crossing_tb;
             if (ok) begin
                 apb_reset_case(lost);
                 pixel_reset_case(dropped);
+                nested_reset_case(kept);
                 status_lost       += lost;
                 parameter_dropped += dropped;
+                status_kept       += kept;
             end
             if (phase == dump_phase) begin
                 $dumpoff;
             end
         end
 
-        $display("crossing result: delays %0.2f/%0.2f/%0.2f phases %0d status_lost %0d parameter_dropped %0d bench_errors %0d worst_status_ns %0.1f worst_staged_ns %0.1f",
+        $display("crossing result: delays %0.2f/%0.2f/%0.2f phases %0d status_lost %0d parameter_dropped %0d status_kept %0d bench_errors %0d worst_status_ns %0.1f worst_staged_ns %0.1f",
                  crossing.apb_sync.wire_delay, crossing.apb_sync.peer_down_extra, crossing.apb_sync.alive_extra,
-                 phases, status_lost, parameter_dropped, bench_errors,
+                 phases, status_lost, parameter_dropped, status_kept, bench_errors,
                  worst_status, worst_staged);
         $finish;
     end
