@@ -224,11 +224,14 @@ puts "Found [dict size $port_registers] port registers, mean clk_pix arrival [fo
 detailed_placement
 
 # SLOW CLOCK NETS
-# A clock pin may see 150 ps at typical, about 0.21 ns at ss. Where the
-# slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net
-# more than 0.45 ns, a copy of its buffer or gate on the same input net takes
+# A clock pin may see 150 ps at typical, about 0.21 ns at ss, and at most the
+# grade's clock transition limit, 0.40 ns, at every corner. Where the slowest
+# load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than
+# the grade's limit, a copy of its buffer or gate on the same input net takes
 # the half of the loads beyond a cut across their longer spread. The leaf
-# limit leaves a margin for the routed wire.
+# limit leaves a margin for the routed wire. The trunk limit is applied to the
+# placement estimate, which stands about 9% above the extracted slew of a
+# trunk net routed on met3 and met4 at double width, and that is its margin.
 # Each copy is a new load on the net above. A copy placed at the centre of
 # the loads that it takes stretched that net to it, and in r16 six such
 # copies a millimetre west of their parent's driver left that net at 0.87 ns
@@ -260,7 +263,7 @@ proc slow_clock_nets {} {
     if { $driver eq "NULL" || !([clock_buffer $driver] || [clock_gate $driver]) || [port_fed $driver] } {
       continue
     }
-    set limit [expr { [lsearch -exact $trunk_nets $net] >= 0 ? 0.45 : 0.17 }]
+    set limit [expr { [lsearch -exact $trunk_nets $net] >= 0 ? $::env(GRADE_CLOCK_TRANSITION) : 0.17 }]
     set loads {}
     set worst 0.0
     foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
