@@ -452,7 +452,7 @@ After the tree the stage carries on as before.
 * Every load on a macro pin net other than the pin itself moves behind a buffer beside the flop, as described at the end of this section.
 * After timing repair and legalization, a register that has moved more than 80 um from its leaf buffer joins the nearest leaf of its own clock domain. The macro port leaves neither give nor take registers here.
 * A port register whose leaf is more than 0.3 ns from the clock's mean arrival moves to the leaf within 300 um that is nearest the mean. The port registers are the registers that a timing path joins to any port other than the clocks, in ``func`` with scan shift off, the scan ports included.
-* A clock pin may see 150 ps at typical, which is about 0.21 ns at ss. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.45 ns, a copy of the net's buffer or gate takes the half of the loads beyond a cut across their longer spread.
+* A clock pin may see 150 ps at typical, which is about 0.21 ns at ss, and the grade's clock transition limit of 0.40 ns at every corner. Where the slowest load of a leaf net sees more than 0.17 ns at ss, or of a trunk net more than 0.40 ns, a copy of the net's buffer or gate takes the half of the loads beyond a cut across their longer spread. Both limits apply to the placement estimate. It stands above the routed slew of a trunk net, whose wire runs on met3 and met4 at double width, and that difference is the trunk's margin.
 * Setup and hold are repaired once more on the finished tree.
 
 The nets from the wrapper flops to the macro pins take no hold buffer, because the architecture drives every macro pin straight from a flop. Hold on them therefore rests on the port's leaves, where flop and pin differ by the spread between sibling leaves of one buffer and the leaf's wire. In r09, with one shared leaf, these paths met hold by 0.6 ns at ss and 0.2 ns at ff. We chose sibling leaves over delay cells beside the flops, which would break the architecture's rule, and the run records give the margin that each run reaches.
