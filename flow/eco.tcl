@@ -33,6 +33,26 @@ set_propagated_clock [all_clocks]
 
 report_figures before
 
+# READ DATA NETS OVER THEIR PIN LIMIT
+# The global router sends a read data net round its macro when the met4
+# columns above the pin are full of trunk wire, and in r32 fac1's dout1[0]
+# ran 370 um round fac1 and loaded its pin with 70 fF against 27.6 fF.
+# Repair leaves such a net alone, so it is routed again after the round's
+# global route, on guides of one box around its pins.
+set long_read_nets {}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -max_count 1000000 -no_line_splits -scenes slow
+foreach line [split [sta::redirect_string_end] \n] {
+    if {![regexp {^(\S+)\s.*\(VIOLATED\)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend long_read_nets [[$iterm getNet] getName]
+    }
+}
+puts "Read data nets over their pin's capacitance limit: [llength $long_read_nets] $long_read_nets"
+
 # SNAPSHOT
 remove_fillers
 take_snapshot
@@ -247,6 +267,31 @@ clear_touched_nets
 # clk_pix and clk_apb open in r08.
 global_route -end_incremental -allow_congestion -congestion_iterations 15 \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Box guides for the read data nets, one gcell beyond their pins
+set grid [$block getGCellGrid]
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set tech [ord::get_db_tech]
+foreach name $long_read_nets {
+    set net [$block findNet $name]
+    set pins [$net getTermBBox]
+    set left [lindex $grid_x [expr {max(0, [lsearch -integer -sorted -bisect $grid_x [$pins xMin]] - 1)}]]
+    set bottom [lindex $grid_y [expr {max(0, [lsearch -integer -sorted -bisect $grid_y [$pins yMin]] - 1)}]]
+    set right [lindex $grid_x [expr {min([llength $grid_x] - 1, [lsearch -integer -sorted -bisect $grid_x [$pins xMax]] + 2)}]]
+    set top [lindex $grid_y [expr {min([llength $grid_y] - 1, [lsearch -integer -sorted -bisect $grid_y [$pins yMax]] + 2)}]]
+    set box [odb::Rect]
+    $box init $left $bottom $right $top
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    $net clearGuides
+    foreach {layer via} {li1 met1 met1 met1 met1 met2 met2 met2 met2 met3 met3 met3 met3 met4 met4 met4} {
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $box 0]
+        $guide setIsConnectedToTerm 1
+    }
+    puts [format "Guides of %s: one box %.1f x %.1f um" $name [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+}
 
 # Routing runs in sessions of its own (flow/eco_route.tcl).
 write_db $::env(RESULTS_DIR)/5_eco_placed.odb
