@@ -230,8 +230,9 @@ detailed_placement
 # the grade's limit, a copy of its buffer or gate on the same input net takes
 # the half of the loads beyond a cut across their longer spread. The leaf
 # limit leaves a margin for the routed wire. The trunk limit is applied to the
-# placement estimate, which stands about 9% above the extracted slew of a
-# trunk net routed on met3 and met4 at double width, and that is its margin.
+# placement estimate, which stood 4 to 9% above the extracted slew of the
+# slowest trunk nets once routed on met3 and met4 at double width, and that is
+# its margin.
 # Each copy is a new load on the net above. A copy placed at the centre of
 # the loads that it takes stretched that net to it, and in r16 six such
 # copies a millimetre west of their parent's driver left that net at 0.87 ns
