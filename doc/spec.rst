@@ -416,6 +416,7 @@ Expected and measured
      - r23 release
      - r25 release
      - r31 release 1.6
+     - r32 release 1.6
    * - ``clk_pix`` insertion
      - 6.40 to 7.58 ns
      - 2.66 to 3.22 ns
@@ -423,6 +424,7 @@ Expected and measured
      - 2.63 to 3.21 ns
      - 2.71 to 3.31 ns
      - 2.81 to 3.35 ns
+     - 2.85 to 3.43 ns
    * - ``clk_pix`` skew, registers and macro pins
      - 1.18 ns
      - 0.565 ns
@@ -430,6 +432,7 @@ Expected and measured
      - 0.576 ns
      - 0.596 ns
      - 0.538 ns
+     - 0.584 ns
    * - macro pins from the register mean
      -
      - -0.06 to +0.23 ns
@@ -437,6 +440,7 @@ Expected and measured
      - -0.14 to +0.24 ns
      - -0.15 to +0.24 ns
      - -0.15 to +0.22 ns
+     - -0.15 to +0.27 ns
    * - trunk nets
      - 586
      - 362
@@ -444,6 +448,7 @@ Expected and measured
      - 452
      - 452
      - 458, both clocks (trunk report)
+     - 462, four more copies at the 0.40 ns trunk limit
 
 The run records give the rest. Insertion meets its target of 3.5 ns and the skew misses 0.5 ns, as the pending list says. From r25 on, every trunk pin is reached through a via stack from met3, which added about 0.1 ns of insertion and 0.02 ns of skew to r23's tree.
 

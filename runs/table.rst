@@ -327,3 +327,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 3 (global route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r32
+     - b36c8d7 (tree, global route), ab5d9e9 (route), e2083e5 (ECO round, sign-off and hand-off)
+     - from an empty folder, trunk nets split at the grade's 0.40 ns, read data nets over their pin limit routed again in the ECO round
+     - GDS, sign-off with ``--record`` and ``--release``, hand-off views checked, trunk report 461 of 462
+     - +0.120
+     - 0.00
+     - +0.060
+     - 19 (global route)
+     - 0
+     - 3,043.8 x 1,901.3
