@@ -1,5 +1,6 @@
 # ROUTING SESSIONS
-# Every detailed route of the round runs in an OpenROAD session of its own.
+# Every detailed route of the round runs in an OpenROAD session of its own,
+# a trunk phase and a signal phase for each routing session.
 # After DRT-1231 the router keeps the wires of the failed attempt in memory,
 # and a second detailed_route in the same session routed on top of them: the
 # round of r11 then left 11,064 violations, most of them trunk nets against
@@ -18,34 +19,43 @@ proc route_session {input output antennas all clear {nets {}}} {
     set names [open $stem.nets w]
     puts $names [join $nets \n]
     close $names
-    set ::env(ECO_ROUTE_INPUT) $input
-    set ::env(ECO_ROUTE_OUTPUT) $output
     set ::env(ECO_ROUTE_CLEAR) $stem.clear
     set ::env(ECO_ROUTE_ANTENNAS) $antennas
     set ::env(ECO_ROUTE_ALL) $all
     set ::env(ECO_ROUTE_CLEAR_NETS) $stem.nets
     puts "Routing session [file tail $stem]: [file tail $input] to [file tail $output], antennas $antennas, all wires $all, [llength $clear] cells and [llength $nets] nets cleared"
-    set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-                           flow/eco_route_session.tcl >& $stem.log}]
-    set log [open $stem.log]
-    set text [read $log]
-    close $log
-    foreach line [split $text \n] {
-        if {[regexp {^\[(ERROR|WARNING DRT-0352|INFO DRT-0199)|^Cleared} $line]} {
-            puts "  $line"
+    foreach {phase source target} [list trunk $input $stem.trunk.odb signal $stem.trunk.odb $output] {
+        set ::env(ECO_ROUTE_PHASE) $phase
+        set ::env(ECO_ROUTE_INPUT) $source
+        set ::env(ECO_ROUTE_OUTPUT) $target
+        file delete -force $target.result
+        set failed [catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+                               flow/eco_route_session.tcl >& $stem.$phase.log}]
+        set log [open $stem.$phase.log]
+        set text [read $log]
+        close $log
+        foreach line [split $text \n] {
+            if {[regexp {^\[(ERROR|WARNING DRT-0352|INFO DRT-0199)|^Cleared|^Trunk nets without|^Set aside} $line]} {
+                puts "  $phase: $line"
+            }
         }
+        if {!$failed && [file exists $target.result]} {
+            set result [open $target.result]
+            set figures [read $result]
+            close $result
+            puts "  $phase: $figures"
+            if {$phase eq "signal"} {
+                file delete -force $stem.trunk.odb
+                return $figures
+            }
+            continue
+        }
+        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+            file delete -force $stem.trunk.odb
+            return [list missing_access [string range $pin 0 [string last / $pin]-1]]
+        }
+        error "Routing session [file tail $stem] failed in its $phase phase, see $stem.$phase.log"
     }
-    if {!$failed && [file exists $output.result]} {
-        set result [open $output.result]
-        set figures [read $result]
-        close $result
-        puts "  $figures"
-        return $figures
-    }
-    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-        return [list missing_access [string range $pin 0 [string last / $pin]-1]]
-    }
-    error "Routing session [file tail $stem] failed, see $stem.log"
 }
 
 proc violation_nets {report} {
