@@ -344,31 +344,6 @@ for { set round 0 } { $round < 12 } { incr round } {
 }
 puts "Added $clones clock buffers on slow clock nets"
 
-# BALANCE AGAIN
-# The copies and the registers moved to other leaves change the loads that
-# the tree's balance sized against. In r32 the ref_even port leaves that it
-# had weakened came out the latest sinks of the tree, 3.64 ns against a mean
-# of 3.31 ns on the placement estimate. Every clock cell goes back to the
-# largest size of its family, as built, and the balance runs again on the
-# finished tree.
-set restored 0
-lassign [clock_network {clk_pix clk_apb}] trunk_nets leaf_nets
-foreach net [concat $trunk_nets $leaf_nets] {
-  set driver [driver_of $net]
-  if { $driver eq "NULL" || ![clock_cell $driver] || ![llength [cell_figures [[$driver getMaster] getName]]] } {
-    continue
-  }
-  set largest [lindex [dict keys [dict get $::sizes [family_of $driver]]] 0]
-  if { [[$driver getMaster] getName] ne $largest } {
-    $driver swapMaster [[ord::get_db] findMaster $largest]
-    incr restored
-  }
-}
-puts "Restored $restored clock cells to the largest size of their family"
-detailed_placement
-balance_clock clk_pix
-balance_clock clk_apb
-
 # FINAL REPAIR
 estimate_parasitics -placement
 repair_timing_helper
