@@ -1,7 +1,7 @@
 name,figure,value
 transom_nuc,bench_cycles,543417
 transom_nuc,bench_pixels_per_clock,1
-transom_nuc,cell_area_um2,641603
+transom_nuc,cell_area_um2,641605
 transom_nuc,core_area_um2,5.78715e+06
 transom_nuc,die_area_um2,5.8919e+06
 transom_nuc,excepted_endpoints,4516
@@ -10,10 +10,10 @@ transom_nuc,hold_slack_ns,0.05969
 transom_nuc,max_delays_ns,16
 transom_nuc,period_ns,12.36
 transom_nuc,power_mw,154.595
-transom_nuc,setup_slack_ns,0.120226
+transom_nuc,setup_slack_ns,0.12112
 transom_nuc,synth_cells,38377
 transom_nuc,timed_endpoints,50222
-transom_nuc,wire_length_um,2.78215e+06
+transom_nuc,wire_length_um,2.78198e+06
 transom_nuc_gain_hold,bench_cycles,543417
 transom_nuc_gain_hold,bench_pixels_per_clock,1
 transom_nuc_gain_hold,cell_area_um2,638394

@@ -337,3 +337,23 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      - 19 (global route)
      - 0
      - 3,043.8 x 1,901.3
+   * - r33
+     - e3dbe1d
+     - one ``make signoff`` in a fresh clone from an empty folder, trunk nets that lose their wire in the ECO round routed on met3 and met4 alone
+     - GDS, sign-off with ``--record`` and ``--release``, hand-off views checked, trunk report 462 of 462
+     - +0.121
+     - 0.00
+     - +0.060
+     - 19 (global route)
+     - 0
+     - 3,043.8 x 1,901.3
+   * - r34
+     - 15a12e7
+     - as r33, with the tree's balance run again on the finished tree from full sizes
+     - stopped in global route (GRT-0183), skew 0.499 ns on the placement estimate after the tree stage
+     -
+     -
+     -
+     -
+     -
+     - 3,043.8 x 1,901.3
