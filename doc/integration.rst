@@ -3,12 +3,12 @@ Transom-NUC integration notes
 
 ``transom_nuc`` is the shutterless nonuniformity correction of the camera's 1280 x 1024, 60 Hz microbolometer array. It is one flat hard block in sky130hd with nine SRAM macros and about 36,000 standard cells. It corrects one 14-bit pixel per clock at 80.9 MHz, refines its own offset and gain terms from frame to frame, and trades seven AXI4-Stream streams with the sensor receiver and the DMA, and an APB3 slave with the CPU. These notes are for the chip team that places the block, feeds its supplies and clocks, programs the DMA around it and times it in the chip. The block's behaviour at its ports and registers is in the interface note, and the reasons behind it are in the specification.
 
-Every figure below comes from run r32, the layout of release 1.6, on whose final database the views were built. ``make handoff`` wrote the views and ``make handoff-check`` checked them on that database, built at commit e2083e5. The sign-off command passes the block on it with its release bars, and with ``--record`` in a run of its own. The tree's skew over all registers misses a target of our own, and one clock trunk net is out of our own trunk rule. Both are listed at the end.
+Every figure below comes from run r33, the layout of release 1.6, on whose final database the views were built. r33 is one ``make signoff`` in a fresh clone of commit e3dbe1d, and ``make handoff`` wrote the views and ``make handoff-check`` checked them on its database. The sign-off command passes the block with ``--record`` in that run and with its release bars in a run of its own, and all our own scripts pass. The tree's skew over all registers misses a target of our own, so the block is not signed off. That item is listed at the end.
 
 Release 1.6
 -----------
 
-Against release 1.5, release 1.6 changes the function of the parameter and status crossing and nothing else. It takes the gain hold from its RTL, where release 1.5 had it from an ECO. Run r32 laid it out afresh, and its views are those that ``make handoff`` wrote into ``build/transom_nuc/handoff/``.
+Against release 1.5, release 1.6 changes the function of the parameter and status crossing and nothing else. It takes the gain hold from its RTL, where release 1.5 had it from an ECO. Run r33 laid it out afresh, and its views are those that ``make handoff`` wrote into ``build/transom_nuc/handoff/``.
 
 * After a reset of either domain, the first parameter or status copy waits one cycle of its own clock behind the fall of the peer-down flag, so that no copy is acknowledged without being taken.
 * A status copy that an APB reset dropped returns its events to the pixel domain's sticky registers. A vote done or an error during ``rst_apb_n`` therefore reaches ``IRQ_STATUS`` and ``ERROR`` within 0.5 us of its release. In release 1.5 it could be lost, and a DMA waiting for ``IRQ_STATUS[0]`` could then wait for good.
@@ -17,9 +17,9 @@ Against release 1.5, release 1.6 changes the function of the parameter and statu
 For the chip team the views change as follows against release 1.5's.
 
 * The outline stays 3,064.355 x 1,922.720 um with the same 376 signal pins, and every pin group stands where the table under Outline and pins puts it. The ``VDD`` and ``VSS`` straps keep their number, width and pitch on met5.
-* The Liberty models keep their 592 arcs and their pins, but every value was timed anew on r32. Of the ports in the release check, ``s_prevbin_tuser`` moved most at the inputs, its setup at ss from 0.603 to 1.215 ns and its hold from 1.353 to 1.548 ns. The clock-to-output arcs of the five checked outputs moved at ss by -0.037 to +0.325 ns against release 1.4's, which release 1.5 kept within 0.010 ns. The largest setup of any input at ss is 5.50 ns, at ``apb_paddr[6]``.
+* The Liberty models keep their 592 arcs and their pins, but every value was timed anew on r33. Of the ports in the release check, ``s_prevbin_tuser`` moved most at the inputs, its setup at ss from 0.603 to 1.212 ns and its hold from 1.353 to 1.552 ns. The clock-to-output arcs of the five checked outputs moved at ss by -0.037 to +0.325 ns against release 1.4's, which release 1.5 kept within 0.010 ns. The largest setup of any input at ss is 5.50 ns, at ``apb_paddr[6]``.
 * ``clk_pix`` reaches its registers and macro pins 2.85 to 3.43 ns after the pin at ss (figures script), against 2.71 to 3.31 ns. The model's clock tree path of ``clk_pix`` at ss is 2.86 to 3.52 ns, against 2.71 to 3.36 ns in release 1.4's model. The chip's clock tree should therefore be balanced again against the new models.
-* Setup is +0.120 ns at ss and hold +0.060 ns at ff, against +0.191 and +0.036 ns. The power at tt is 154.6 mW (est.), against 155.0 mW.
+* Setup is +0.121 ns at ss and hold +0.060 ns at ff, against +0.191 and +0.036 ns. The power at tt is 154.6 mW (est.), against 155.0 mW.
 * The eight scan chains hold 9,670 flops, against 9,669. The table under Scan gives each chain's length.
 
 Release 1.5
@@ -171,7 +171,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feed the SRAMs' `
 
 ``VDD`` and ``VSS`` straps alternate every 13.6 um, so 12.0 um of met5 lies free between two straps. The chip's grid joins the block on met5, either with straps of its own laid over the block's pins or from the east and west sides, where every strap ends at the core edge, 10.1 um and 10.4 um inside the die. Met4 inside the block carries the vertical half of its grid and is not a pin.
 
-At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 154.6 mW at tt, 1.80 V, 25 C in r32, or 86 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 27.4 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
+At the workload of the testbench (one pixel per clock, 1280-pixel lines with the frame timing's blanking), the block draws 154.6 mW at tt, 1.80 V, 25 C in r33, or 86 mA on each rail. The SRAMs take 89.0 mW of it and the clock tree 27.4 mW. The SRAMs' share is the power of their typical tables with the requirement's 6 mW for each macro added, which the sign-off configuration sets (``power.macro_mw``), and the IR drop rests on that total. With ideal supplies at the met5 pins, the static drop inside the block is 0.94 mV (0.052%) on the worst rail. The requirement of 2% per rail is shared between the levels, so the chip's grid may drop up to 1.95% on each rail up to the block's pins.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +202,7 @@ The block has two clocks, no generated or divided clock, and two modes. The doma
      - 40 ns (25 MHz)
      - 40 ns (25 MHz)
 
-Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's port path. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the timing model gives the insertion delays beside them. In r32 the sign-off command gives the ``clk_pix`` port registers' mean arrival at ss with derates as 3.30 ns. Every input therefore has a hold requirement and every output a clock-to-output at the pin that include the insertion delay (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
+Each clock pin drives a ``clkinv_16`` beside the pin, which drives the tree's port path. At ss with max-RC parasitics and without derates, the clock pins present the capacitances in the table below, and the timing model gives the insertion delays beside them. In r33 the sign-off command gives the ``clk_pix`` port registers' mean arrival at ss with derates as 3.30 ns. Every input therefore has a hold requirement and every output a clock-to-output at the pin that include the insertion delay (see the views below). The chip's tree should reach the block's clock pins earlier than the chip's own registers that talk to the block, by about the block's insertion delay, which the timing model gives as its clock tree path.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ Status and interrupt
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r32, in units of 1,024 bytes.
+``make handoff`` writes every view from the routed database into ``build/transom_nuc/handoff/``, together with each tool's log and a manifest of SHA-256 sums that names the database. ``make handoff-check`` then reads the views back. Nothing of it is committed. The sizes are those of r33, in units of 1,024 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -456,14 +456,14 @@ The SRAMs have a typical view only, which the grade derates by 1.14 and 0.86. Ev
 
 * The block's internal setup and hold slack, which runs through the half-cycle SRAM read and the write setup.
 * The timing model's clock tree delays, which include the macros' clock pin loads from that view. No port arc passes through a macro, which the flow checks when it writes the model.
-* The power (154.6 mW in r32, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
+* The power (154.6 mW in r33, of which 89.0 mW are the SRAMs' typical tables with the requirement's 6 mW for each macro added) and the IR drop that follows from it.
 
 The abstract, the GDS, the netlists, the parasitics and the trunk report do not rest on the SRAM views, and carry no such note.
 
 Release check
 ~~~~~~~~~~~~~
 
-``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. When we gave it the ss model under the ff model's names in r23 and r25, it failed with a largest difference of 3.128 and 3.206 ns. We did not repeat that trial on r32. The comparison of r32 at ss is below, in ns.
+``make handoff-check`` reads the abstract and both views of each model in OpenROAD and the model views in OpenSTA, each around a top that only instantiates the block. For each corner it times ten port paths through that corner's model and on the block itself, from the hand-off netlist and the corner's parasitics (max-RC at ss, min-RC at ff) with the grade's derates, each port against its clock at the pin with no outside delay and 10 fF on outputs. It then reads each mode's constraints alone on the same netlist at ss. The check fails if a view does not load, if the parasitics leave a driver partly unannotated, if a mode's constraints raise a warning, or if model and block differ by more than 10 ps. When we gave it the ss model under the ff model's names in r23 and r25, it failed with a largest difference of 3.128 and 3.206 ns. We did not repeat that trial on r33. The comparison of r33 at ss is below, in ns.
 
 .. list-table::
    :header-rows: 1
@@ -477,39 +477,39 @@ Release check
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - 0.191
-     - 0.191
-     - 0.191
+     - 0.179
+     - 0.179
+     - 0.179
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 1.866
-     - 1.866
-     - 1.866
+     - 1.881
+     - 1.881
+     - 1.881
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - 0.431
-     - 0.431
-     - 0.431
+     - 0.427
+     - 0.427
+     - 0.427
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 1.787
-     - 1.787
-     - 1.787
+     - 1.791
+     - 1.791
+     - 1.791
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - 1.215
-     - 1.215
-     - 1.215
+     - 1.212
+     - 1.212
+     - 1.212
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 1.548
-     - 1.548
-     - 1.548
+     - 1.552
+     - 1.552
+     - 1.552
      - 0.000
    * - ``m_coef_tready``
      - setup
@@ -561,15 +561,15 @@ Release check
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 5.277
-     - 5.277
-     - 5.277
+     - 5.292
+     - 5.292
+     - 5.292
      - 0.000
    * - ``s_raw_tready``
      - clock to output, min
-     - 4.409
-     - 4.409
-     - 4.409
+     - 4.421
+     - 4.421
+     - 4.421
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
@@ -612,39 +612,39 @@ At ff the comparison is as follows, in ns. The negative setup figures mean that 
      - Difference
    * - ``s_raw_tdata[0]``
      - setup
-     - -0.303
-     - -0.303
-     - -0.303
+     - -0.309
+     - -0.309
+     - -0.309
      - 0.000
    * - ``s_raw_tdata[0]``
      - hold
-     - 0.903
-     - 0.903
-     - 0.903
+     - 0.911
+     - 0.911
+     - 0.911
      - 0.000
    * - ``s_coef_tdata[95]``
      - setup
-     - -0.215
-     - -0.215
-     - -0.215
+     - -0.216
+     - -0.216
+     - -0.216
      - 0.000
    * - ``s_coef_tdata[95]``
      - hold
-     - 0.884
-     - 0.884
-     - 0.884
+     - 0.886
+     - 0.886
+     - 0.886
      - 0.000
    * - ``s_prevbin_tuser``
      - setup
-     - 0.099
-     - 0.099
-     - 0.099
+     - 0.098
+     - 0.098
+     - 0.098
      - 0.000
    * - ``s_prevbin_tuser``
      - hold
-     - 0.788
-     - 0.788
-     - 0.788
+     - 0.790
+     - 0.790
+     - 0.790
      - 0.000
    * - ``m_coef_tready``
      - setup
@@ -696,15 +696,15 @@ At ff the comparison is as follows, in ns. The negative setup figures mean that 
      - 0.000
    * - ``s_raw_tready``
      - clock to output, max
-     - 2.030
-     - 2.030
-     - 2.030
+     - 2.038
+     - 2.038
+     - 2.038
      - 0.000
    * - ``s_raw_tready``
      - clock to output, min
-     - 1.688
-     - 1.688
-     - 1.688
+     - 1.694
+     - 1.694
+     - 1.694
      - 0.000
    * - ``m_bin_tlast``
      - clock to output, max
@@ -731,7 +731,7 @@ At ff the comparison is as follows, in ns. The negative setup figures mean that 
      - 1.057
      - 0.000
 
-Results of r32
+Results of r33
 --------------
 
 .. list-table::
@@ -740,25 +740,25 @@ Results of r32
 
    * - Figure
      - Limit
-     - r32
+     - r33
    * - setup slack, ``func``, ss, tt, ff (ns)
      - 0
-     - +0.120, +3.578, +4.484
+     - +0.121, +3.579, +4.486
    * - setup slack, ``shift``, ss, tt, ff (ns)
      - 0
      - +2.327, +4.312, +5.022
    * - hold slack, both modes, ss, tt, ff (ns)
      - 0
-     - +0.373, +0.168, +0.060
+     - +0.373, +0.167, +0.060
    * - data slew at ss
      - 0.75 ns
      - met, 0.418 ns worst
    * - ``clk_pix`` port registers from the mean at ss
      - 0.5 ns
-     - all within, 0.350 ns worst
+     - all within, 0.349 ns worst
    * - clock slew
      - 0.40 ns, 150 ps at tt
-     - met, 113 ps worst at tt
+     - met, 113 ps worst at tt, 0.368 ns worst at ss
    * - power at the workload, tt (mW)
      - none
      - 154.6
@@ -770,7 +770,7 @@ Results of r32
      - clean (macros as the kit's black boxes)
    * - trunk nets on met3 and met4 at double width, leaf nets without the rule
      - every one
-     - 461 of 462 trunk nets in rule, the clock port nets included, one tap net 19.9 um off met3 and met4, no leaf net with the rule
+     - 462 of 462 trunk nets in rule, the clock port nets included, no leaf net with the rule
    * - scan shift, eight chains
      - every bit
      - 9,670 flops, no mismatch
@@ -786,9 +786,8 @@ The slacks are the sign-off command's, extracted afresh and timed one corner at 
 Open items
 ----------
 
-The views were built and checked on r32, which the sign-off command passes with ``--record`` and with its release bars. The block goes out with these open items.
+The views were built and checked on r33, which the sign-off command passes with ``--record`` and with its release bars. The block goes out with these open items.
 
-* The skew of ``clk_pix`` over all registers and macro pins is 0.584 ns at ss, against the specification's target of 0.5 ns, with an insertion of 2.85 to 3.43 ns. Every port register is within 0.350 ns of the mean, so the port budgets hold. The item is in the pending list with its three attempts.
-* One of the 462 clock trunk nets, ``clock_trunk_clk_pix_0_0_0_0_0_0_tap_net``, is out of our own trunk rule. Beyond its 15.8 um of pin access it has 19.9 um on met1 and met2, where the rule keeps trunk wires on met3 and met4. The ECO round's first antenna round gave the net a diode, after which it was routed again with the signal nets. Our trunk report therefore fails and ``make signoff`` ends with an error, although the sign-off command passes. We did not repair the net.
+* The skew of ``clk_pix`` over all registers and macro pins is 0.584 ns at ss, against the specification's target of 0.5 ns, with an insertion of 2.85 to 3.43 ns. Every port register is within 0.349 ns of the mean, so the port budgets hold. The item is in the pending list with its attempts, and the block is not signed off while it stands.
 * The model's clock tree paths and the checks on the resets are the timing model's own, without derates.
 * Neither mode's constraints cover scan capture (``scan_en`` low with ``test_mode`` high), which the specification does not define as a mode.

@@ -398,6 +398,8 @@ On r20's placement, with gate copies of ten registers and free leaves also sized
 
 Splitting the gate copies' leaves after the tree instead, above 0.12 ns at ss, split 4,476 nets in the first r22 attempt and left 1.05 ns of skew, since each new copy stands at the centre of its registers and stretches its region net.
 
+The balance runs before the tree stage splits its slow nets and moves registers, and those steps change the loads it sized against. In r32 the ``ref_even`` port leaves that it had weakened came out the latest sinks, 3.64 ns against a mean of 3.31 ns on the placement estimate. A second balance on the finished tree, from full sizes, took the skew on the estimate from 0.617 to 0.499 ns, but the global router of the installed flow stopped on the result (GRT-0183, run r33's record), so the flow does not run it.
+
 Macro clock pins and ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -416,7 +418,7 @@ Expected and measured
      - r23 release
      - r25 release
      - r31 release 1.6
-     - r32 release 1.6
+     - r33 release 1.6
    * - ``clk_pix`` insertion
      - 6.40 to 7.58 ns
      - 2.66 to 3.22 ns
@@ -448,7 +450,7 @@ Expected and measured
      - 452
      - 452
      - 458, both clocks (trunk report)
-     - 462, four more copies at the 0.40 ns trunk limit
+     - 462, four more copies at the 0.40 ns trunk limit, all in rule
 
 The run records give the rest. Insertion meets its target of 3.5 ns and the skew misses 0.5 ns, as the pending list says. From r25 on, every trunk pin is reached through a via stack from met3, which added about 0.1 ns of insertion and 0.02 ns of skew to r23's tree.
 
@@ -464,7 +466,7 @@ The nets from the wrapper flops to the macro pins take no hold buffer, because t
 
 Port budgets count from the mean arrival of the clock's registers, and the sign-off limits allow a port register 0.5 ns either side of it. We take the same 0.5 ns as the tree's skew target over all ``clk_pix`` registers and macro pins at the slow corner, and require it of the port registers. The tree as a whole can miss the target while every port register meets it, and the runs in ``runs/`` give the skew reached.
 
-A trunk net is any clock net that drives a clock buffer, a clock inverter or a clock gate, and a leaf net drives only registers and macro pins. Any dummy load, a buffer or inverter with an open output, counts as a load of its leaf. The trunk rule (``clock_trunk``) is put on every trunk net after the tree is built, and the global router keeps the trunk nets on met3 and met4. The clock cells are locked in place while global routing repairs timing, since a net that legalization disturbs is routed again on the signal layers. Antenna repair routes each net that takes a diode again in the same way, and in r17 it left 430 um of met1 on the port buffer's net. After the global route's antenna repair, and after each antenna round of the ECO, every trunk guide on met1 or met2 outside the net's pin gcells therefore moves two layers up (``flow/trunk_guides.tcl``). The incremental routes of repair and antenna repair also reroute the trunk nets that cross the few overflowing edges at the macro pins, on a map that is full by then, and in r18 one such net ran 3.9 mm round the tile macros for a 512 x 206 um span and broke the slew limit. At the end of global route, with the rule still off after antenna repair, each trunk net whose guides exceed 1.25 times its pins' box plus 100 um is therefore replaced by a new net of the same name and connections and routed again after every signal net. In r20 that took 53 nets from 70.0 to 53.2 mm of guides. Detailed routing then routes the trunk nets first, alone, with the signal range narrowed to met3 and met4, so that each trunk pin is reached through a via stack. The signal nets follow while the trunk nets are held as special nets at their real width, with the rule's spacing drawn around them as obstructions, since the router reads a rule wire back at default width and would otherwise route the trunk nets again. Each ECO routing session holds them the same way, the clock port nets included, so the router never reads a trunk wire back. In r24, where the ECO round still routed the port nets afresh without the rule, only those two nets were out of rule, and in r25 all 456 trunk nets are in rule. ``flow/trunk_report.py`` lists each trunk net of the routed database with its length on each layer and its narrowest met3 and met4 wire, and fails on any trunk wire off met3 and met4 beyond the pins' own access, any trunk wire under twice the layer's width, or a leaf net with a rule. It is also run once with a met2 jog added to a trunk net, which it must reject.
+A trunk net is any clock net that drives a clock buffer, a clock inverter or a clock gate, and a leaf net drives only registers and macro pins. Any dummy load, a buffer or inverter with an open output, counts as a load of its leaf. The trunk rule (``clock_trunk``) is put on every trunk net after the tree is built, and the global router keeps the trunk nets on met3 and met4. The clock cells are locked in place while global routing repairs timing, since a net that legalization disturbs is routed again on the signal layers. Antenna repair routes each net that takes a diode again in the same way, and in r17 it left 430 um of met1 on the port buffer's net. After the global route's antenna repair, and after each antenna round of the ECO, every trunk guide on met1 or met2 outside the net's pin gcells therefore moves two layers up (``flow/trunk_guides.tcl``). The incremental routes of repair and antenna repair also reroute the trunk nets that cross the few overflowing edges at the macro pins, on a map that is full by then, and in r18 one such net ran 3.9 mm round the tile macros for a 512 x 206 um span and broke the slew limit. At the end of global route, with the rule still off after antenna repair, each trunk net whose guides exceed 1.25 times its pins' box plus 100 um is therefore replaced by a new net of the same name and connections and routed again after every signal net. In r20 that took 53 nets from 70.0 to 53.2 mm of guides. Detailed routing then routes the trunk nets first, alone, with the signal range narrowed to met3 and met4, so that each trunk pin is reached through a via stack. The signal nets follow while the trunk nets are held as special nets at their real width, with the rule's spacing drawn around them as obstructions, since the router reads a rule wire back at default width and would otherwise route the trunk nets again. Each ECO routing session holds them the same way, the clock port nets included, so the router never reads a trunk wire back. A trunk net that loses its wire in the ECO round, to an antenna diode or to the clearing of a cell's or a net's wires, is routed first in a session of its own with the signal range narrowed to met3 and met4 and the intact trunk nets held. In r32 such a net went to the router with the signal nets and reached two pins through 15 um of met2. In r24, where the ECO round still routed the port nets afresh without the rule, only those two nets were out of rule, and in r25 all 456 trunk nets are in rule. ``flow/trunk_report.py`` lists each trunk net of the routed database with its length on each layer and its narrowest met3 and met4 wire, and fails on any trunk wire off met3 and met4 beyond the pins' own access, any trunk wire under twice the layer's width, or a leaf net with a rule. It is also run once with a met2 jog added to a trunk net, which it must reject.
 
 A wrapper flop's ``Q`` also feeds the next flop of its scan chain, which can stand a millimetre away. Every load on a macro pin net other than the pin itself moves behind a buffer beside the flop, so that repair can drive the scan hop while the pin stays driven straight from its flop.
 
