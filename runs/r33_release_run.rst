@@ -115,10 +115,17 @@ r34 (15a12e7) therefore put every clock cell back to the largest size of its fam
 
 This is a fault of the installed global router, which stops on a net for which its 3D maze search runs out of candidates. Newer versions of the router restore the net's old route and go on. The second balance is therefore taken out again (6d6f487), so that the head builds r33, and the skew stays pending at r33's 0.584 ns with r31's 0.538 ns as the best figure.
 
+To learn what the second balance gives once routed, the trial r35 took r34's tree stage and ran the global route stage with one local change, not committed. After the first repair it routes the whole block again in place of the incremental route that stopped. Global route then ended with 10 overflows and -0.01 ns of setup, and the trunk and signal routes with no violation. We extracted r35's routed database and r33's routed database before its ECO round with the kit's max rules, and read both with the figures script at ss::
+
+    r33 routed  clk_pix_slow_insertion_min 3.017 ns  max 3.654 ns  skew 0.637 ns
+    r35 routed  clk_pix_slow_insertion_min 2.970 ns  max 3.556 ns  skew 0.586 ns
+
+The second balance thus takes 0.051 ns off the routed skew, against 0.118 ns on the placement estimate. On the final extraction, where r33 gives 0.584 ns, that would put it near r31's 0.538 ns and still over 0.5 ns. r35 ran no ECO round and no sign-off.
+
 Not done
 --------
 
-* The ``clk_pix`` skew misses 0.5 ns and the 0.538 ns of r31. r34's tree was not routed, so its routed skew is unknown.
+* The ``clk_pix`` skew misses 0.5 ns and the 0.538 ns of r31. The second balance was routed only in the trial r35, with an uncommitted change to global route, and was not taken through the ECO round or sign-off.
 * The trunk phase leaves a pin of a ``clkinv_2`` region inverter closer than the rule's double spacing to the inverter's own output net, as above. Our trunk report checks the layers and the width of each trunk net, not its spacing, and the sign-off command's DRC passes.
 * The ECO round's net-clearing retry and its whole-block route again did not run, nor did a trunk phase after a cell's nets were cleared.
 * The register match proves 29,829 of 29,830 compare points, and ``vote.match_count[2]`` rests on 20,000 random cycles.

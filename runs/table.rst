@@ -357,3 +357,13 @@ Every run that decided something, newest last. Timing is the worst slack at ss_1
      -
      -
      - 3,043.8 x 1,901.3
+   * - r35
+     - 15a12e7 with an uncommitted change
+     - r34's tree stage, the whole block routed again after the first repair of global route
+     - detailed route, skew 0.586 ns routed against r33's 0.637 ns on the same extraction
+     - -0.01 (global route)
+     - -0.01
+     -
+     - 10 (global route)
+     - 0
+     - 3,043.8 x 1,901.3
